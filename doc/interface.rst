@@ -292,8 +292,12 @@ Code Cause           Condition
 ==== =============== ========================================================
 
 Causes 1 to 3 are checked in that order for one load, and 4 to 7 for one
-store in the order 7, 6, 4, 5. A zero-instruction segment is valid and only
-compares its tail.
+store in the order 7, 6, 4, 5. A zero-instruction segment is valid, fetches
+nothing and only compares its tail.
+
+The L0 cache and the branch target buffer keep their contents from one
+segment to the next. Only a core reset and an invalidate write clear the
+L0, and only a core reset clears the branch target buffer.
 
 5.3 Latencies
 -------------
