@@ -1,0 +1,411 @@
+.. ===========================================================================
+.. verification.rst : reference model, test cases and top-level runs
+.. ===========================================================================
+
+=============================================
+Saitama-CHK checker array: verification plan
+=============================================
+
+1. Design
+=========
+
+The checker array is verified at the top level by a self-checking
+testbench that plays a prepared stimulus into the block's ports and compares
+every retire event with a prepared list. The stimulus and the list come from
+a reference model written from the interface specification, not from the
+RTL. The model runs the main core's program, cuts its committed stream into
+segments, sends them with the revision A sender rules, and predicts from its
+own replay of the stream which segments commit and which roll back, with
+which cause and segment ID. A fault is made by changing the stream the way a
+faulty main core would, and the predicted cause follows from the checking
+rules alone.
+
+Each run reads one case folder under ``tests/cases``. The folders are
+generated with fixed seeds and kept in the repository, so that the
+testbench needs nothing but ``$readmemh``.
+
+2. Reference model
+==================
+
+2.1 Parts
+---------
+
+The model is plain Python 3 with the standard library only, in
+``model/reference``. Its parts are listed in the following table.
+
+===================== =========================================================
+File                  Contents
+===================== =========================================================
+``rv32_isa.py``       RV32IM decode, arithmetic and one-instruction execute
+``rv32_asm.py``       two-pass assembler for RV32IM, labels, ``li``, ``mv``,
+                      ``j``, ``nop``, ``.org`` and ``.word``
+``main_core.py``      main core model: data memory, committed load and store
+                      records, snapshots for re-execution after a rollback
+``checker.py``        segment replay by the checking rules
+``array_model.py``    dispatcher, log capacity, retire order and register
+                      values, predicted from the stimulus entries alone
+``stimulus.py``       revision A sender and case folder writer
+``programs.py``       test programs and their addresses
+``test_reference.py`` unit tests of the model
+===================== =========================================================
+
+2.2 Main core and sender
+------------------------
+
+The main core model executes a program from the L2 image, starting from a
+chosen PC and register state. Every committed load gives a load record whose
+data are the memory bytes at the accessed address, right-aligned and before
+sign extension, and every committed store gives a store record with the
+stored bytes. Data memory is separate from the instruction image and is never
+seen by a checker. Bytes never written read a fixed pattern of their address,
+so loads return varied values. Misaligned accesses are executed as their
+address gives them.
+
+The sender cuts the committed stream into segments at chosen instruction
+counts. A checkpoint is a header with the segment's instruction count and
+the next PC, followed by the eight register records. The start flag is set
+on the first checkpoint after reset and after each rollback. The sender
+starts a checkpoint only while 9 or more records of the filling log are
+free, and refuses any body record that would leave fewer than 2 free, so a
+case can break the rule only where it declares it (the overflow phases).
+After a rollback the main core is usually restored to the head of the failed
+segment and repeats it without the fault.
+
+2.3 Checker replay
+------------------
+
+The replay follows the interface specification, section 5. It starts from
+the head's PC and registers, takes each load value from the next unread body
+record, compares each store, and after the tail's instruction count compares
+``x1`` to ``x31`` and the PC. A load checks address, size and kind in that
+order, and a store checks kind, size, address and data. A record of kind
+``11`` fails both as a load and as a store. Store data are compared only in
+the stored bytes, and the register record field of ``x0`` is ignored.
+
+Where the specification leaves an outcome open, the model refuses the
+stimulus instead of guessing. The rules that make it refuse are listed in
+the following table.
+
+===================================== ========================================
+Condition                             Reason
+===================================== ========================================
+more than one of leftover, tail       the order of the end checks is not
+register and tail PC at once          specified
+``WATCHDOG`` between 25 and 2047      the fill latency is not specified, so
+                                      a timeout can neither be predicted nor
+                                      ruled out
+``WATCHDOG`` of 24 or less and no     a miss may or may not time out before
+divide before the segment's first     the other result
+failure or its end
+replay PC not word-aligned            the checker's behaviour is not
+                                      specified
+segment fetching an L2 line written   it may run the old or the new code
+since the last invalidate
+===================================== ========================================
+
+With ``WATCHDOG`` of 2048 or more no segment times out, and with 24 or less a
+segment that reaches a divide times out, because a divide stalls the
+pipeline for 33 cycles.
+
+2.4 Dispatcher and retire
+-------------------------
+
+The array model reads the stimulus entries in order and applies the link
+rules of the interface specification, section 4. It discards records until
+a start header, still counting the eight register records after every
+header, numbers the segments from 0 at each start header, and counts the
+records written to the filling log. A checkpoint whose tail passes position
+511 closes its segment as failed with cause overflow, without replay. Every
+closed segment is replayed when its tail is complete. The events are the
+commits of passing segments in order up to the first failing one, then its
+rollback. Every later segment up to the next ``ROLLBACK_POINT`` is aborted or
+discarded with no event.
+
+After a failing segment closes, the testbench may skip any entry up to the
+next ``ROLLBACK_POINT`` (section 3.3), so the model allows only entries whose
+skipping changes no outcome there: records, waits and reads that accept both
+the old and the new value. It also rejects a stimulus whose outcome depends on
+timing, for example a ``WAIT_RETIRE`` for an event that cannot occur, a
+``WATCHDOG`` change while a segment may be running, a rollback with no
+``ROLLBACK_POINT``, or a core reset while a closed segment might retire. A
+closed segment counts as dropped by a core reset only if its replay takes at
+least 400 cycles and at most 16 records pass between its tail and the reset.
+
+The register values that a ``LITE_READ`` expects are computed by the model.
+``COMMITS`` and ``ROLLBACKS`` count the events since the last core reset,
+and ``ROLLBACK`` holds the cause and segment ID of the last rollback, read
+with the mask ``0xFFFF000F`` so that the revision B timeout bit does not
+matter. A read of an exact count is placed only where no event can occur
+during it, and 4 cycles after the last event so that the counter has
+settled.
+
+3. Case format
+==============
+
+3.1 Folder
+----------
+
+A run with ``+test=NAME`` reads the folder ``tests/cases/NAME`` relative to
+the project's root. Every file is read with ``$readmemh``. Each starts with
+one ``//`` comment line, which ``$readmemh`` skips. The files are listed in
+the following table.
+
+================== ============ ===============================================
+File               Line width   Contents
+================== ============ ===============================================
+``l2.hex``         32 digits    the L2 at reset, 4096 words of 128 bits
+``stimulus.hex``   40 digits    the entries, ending with opcode ``FF``
+``expected.hex``   8 digits     the retire events in order, ending with
+                                ``FFFFFFFF``
+``config.hex``     8 digits     five numbers for the run (section 3.5)
+================== ============ ===============================================
+
+3.2 L2 image
+------------
+
+Word ``i`` of ``l2.hex`` is the 128-bit word at byte address ``16*i``, and
+byte address ``16*i+j`` is bits ``8j+7:8j`` of it. The image covers byte
+addresses ``0x0000_0000`` to ``0x0000_FFFF``, and a read outside it returns
+zero. Programs lie below ``0x8000``.
+
+3.3 Stimulus entries
+--------------------
+
+Each entry is 160 bits: bits 159:152 are the opcode, 151:128 the argument and
+127:0 a record or data word. The opcodes are given in the following table.
+
+====== ==================== =====================================================
+Code   Name                 Action
+====== ==================== =====================================================
+0x01   ``SEND``             hold ``log_valid`` low for ``argument`` cycles, then
+                            offer the record and keep ``log_valid`` high until
+                            it is accepted
+0x02   ``CORE_RESET``       assert ``rst_n`` for ``argument`` cycles; the
+                            sender is reset with it
+0x03   ``LITE_RESET``       assert ``lite_rst_n`` for ``argument`` lite clock
+                            cycles
+0x04   ``LITE_WRITE``       write bits 31:0 to offset ``argument[11:0]`` and
+                            wait for the response
+0x05   ``LITE_READ``        read offset ``argument[11:0]``; the value AND bits
+                            63:32 must equal bits 31:0
+0x06   ``WAIT``             wait ``argument`` cycles
+0x07   ``WAIT_RETIRE``      wait until ``argument`` retire events in total have
+                            been seen
+0x08   ``ROLLBACK_POINT``   resume point after a rollback (below)
+0x09   ``MARK_LATENCY``     the next ``SEND`` is the last tail record of a
+                            zero-instruction segment with a wrong tail PC
+0x0A   ``PERF_CHECK``       read ``PERF``; bits 31:16 must equal ``argument``
+0x0B   ``L2_WRITE``         write the 128-bit word into the L2 model at word
+                            index ``argument``
+0x0C   ``RATE_START``       open the window of ``link_rate_pct``
+0x0D   ``RATE_STOP``        close that window
+0xFF   ``END``              wait until every expected event has been seen and
+                            none arrives for 200 cycles, then finish
+====== ==================== =====================================================
+
+The testbench counts the rollbacks seen (R) and the ``ROLLBACK_POINT``
+entries passed (P). Passing a ``ROLLBACK_POINT`` waits until R is greater
+than P, then adds one to P. Whenever R is greater than P while the sender is
+before a ``ROLLBACK_POINT``, it completes the checkpoint whose header was
+accepted, skips every other entry up to the next ``ROLLBACK_POINT`` and
+passes it. Every case has exactly one ``ROLLBACK_POINT`` for each expected
+rollback, and the first entry after it leads to a start header.
+
+A ``CORE_RESET`` that cuts a checkpoint stands where the sender stopped, and
+the stimulus holds none of that checkpoint's remaining records.
+
+3.4 Expected events
+-------------------
+
+Each line of ``expected.hex`` is one retire event, in order. Bit 31 is 1 for
+a rollback and 0 for a commit, bits 27:24 hold the rollback's cause and bits
+15:0 the segment ID. The testbench checks the kind and the segment ID of
+every event at the pins. The cause is checked where the stimulus reads
+``ROLLBACK``.
+
+3.5 Run configuration
+---------------------
+
+``config.hex`` holds one 32-bit number a line, in the order of the following
+table.
+
+==== ===================== ====================================================
+Line Name                  Meaning
+==== ===================== ====================================================
+0    ``cycle_budget``      core cycles after which the run fails with
+                           BENCH FAIL
+1    ``axi_latency_min``   least cycles from an AXI4 read address handshake to
+                           its first data beat
+2    ``axi_latency_max``   most such cycles; each burst draws a latency from
+                           this range
+3    ``axi_seed``          seed of that draw
+4    ``lite_phase_hold``   1 holds ``lite_phase`` at its last value from the
+                           end of the first lite reset on; 0 keeps it in step
+                           with the lite clock
+==== ===================== ====================================================
+
+The cycle budget is four times the link and wait cycles, plus three times
+the least replay cycles, plus 60 cycles for each AXI4-Lite access, plus
+20,000.
+
+4. Runs
+=======
+
+4.1 Run list
+------------
+
+The runs are listed in the following table, with what each one checks and
+the rule of the interface specification or the finding of the design review
+that it covers.
+
+======================= ============================================================ =====================
+Run                     Checks                                                       Covers
+======================= ============================================================ =====================
+``workload``            2,440 records over 9 checkpoints at full rate; a 504-        4.5, 5.3, 6; R1, R2
+                        instruction pass of a dependent load, ALU and store loop
+                        on a checker that ran the loop before (``ENABLE`` =
+                        ``0x0003``); a zero-instruction tail PC failure as the
+                        oldest segment
+``mismatch``            each cause 1 to 12 in its own phase, plus a missing and      5.2, 6
+                        an extra record in mid-body, each cause read from
+                        ``ROLLBACK``; the failed segment is then repeated and
+                        commits
+``timeout``             ``WATCHDOG`` = 16 and a divide; a tail ending exactly at     4.4, 5.2, 8
+                        position 511 (passes); tails started with 8 and with 2
+                        free records (overflow)
+``younger``             oldest fails while two younger segments run and one          6; S4
+                        fills; a younger failure waits for the older commit;
+                        both fail and the older cause is reported; a pass held
+                        by an aborted checker must not commit its next segment
+``last_free``           40 segments with ``ENABLE`` = ``0x0003``, every header       4.3; R1
+                        taking the last free checker, and ``BUSY`` within the
+                        mask; after a tail PC failure, 20 divide-bound segments
+                        with no body, sent 9 cycles apart, that fill every
+                        checker
+``core_reset``          power-on opens segment 0; a reset inside a checkpoint        4.1, 7.1; R3, R4,
+                        whose registers hold start-header codes, with a long         R5, R6
+                        segment in flight dropped; a record offered in the first
+                        cycle after the reset; a reset alone between AXI4-Lite
+                        transfers, with core registers at reset values and
+                        ``ENABLE`` kept
+``lite_reset``          a lite reset while segments retire; an access in the         7.2; R5, R6
+                        first lite cycle after it; ``ENABLE`` and ``WATCHDOG``
+                        back to reset values; a second lite reset in mid-body;
+                        ``lite_phase`` held after the first lite reset
+``lite_cause``          twelve zero-instruction failures in six pairs (tail          9.2; R7
+                        register, tail PC), each pair released one cycle later
+                        than the one before, with reads of ``ROLLBACK`` across
+                        the change; reads of ``COMMITS`` across a commit
+``caches``              L0 and shared misses of many checkers on both banks;         9.4, 9.5, 9.7; S5, S6
+                        pairs of segments in one line; a rollback with fills in
+                        flight; invalidates with fills in flight; new code
+                        written to the L2, invalidated and run
+``rollback_positions``  a rollback while the sender holds each record position      4.1; S2, S3
+                        0 to 8 of a checkpoint whose registers hold header
+                        codes; twelve checkpoints sent behind a failure, so
+                        that headers arrive after its rollback, then a second
+                        rollback in segment 2
+``random``              seeded phases of passing and failing segments, random        5.2, 6
+                        faults, link gaps and waits, AXI4 latencies 1 to 30
+======================= ============================================================ =====================
+
+The rollback positions are made with a ``WAIT_RETIRE`` inside the
+checkpoint, which holds the sender at that record until the rollback has been
+seen. In ``lite_cause`` each failure is sent directly after an AXI4-Lite
+read, so the one-cycle steps of the last record's gap put the rollbacks on
+both phases of the lite clock. The reads across a change accept only the bits
+that the old and the new value share.
+
+4.2 Case sizes
+--------------
+
+The size of each case and its expected events are given in the following
+table. Records count every ``SEND`` in the stimulus, including those that
+the testbench may skip after a rollback.
+
+======================= ======= ======== ======== ========= ============================
+Run                     Records Segments Commits  Rollbacks Causes
+======================= ======= ======== ======== ========= ============================
+``workload``            2,953   16       15       1         11
+``mismatch``            2,455   62       20       15        1 to 11, 1, 1, 5, 12
+``timeout``             1,763   11       6        3         13, 14, 14
+``younger``             216     18       8        5         10, 11, 10, 11, 11
+``last_free``           1,272   63       62       1         11
+``core_reset``          316     8        6        1         11
+``lite_reset``          605     10       10       0
+``lite_cause``          296     17       5        12        10 and 11, six each
+``caches``              951     68       60       2         11, 11
+``rollback_positions``  948     55       22       11        11 (ten), 5
+``random``              3,079   101      53       20        1 to 3, 5 to 9, 11
+======================= ======= ======== ======== ========= ============================
+
+5. Figures
+==========
+
+The ``workload`` run prints the figures of the following table. A figure
+that cannot be measured fails the run.
+
+============================ ============================================================ ==========
+Figure                       Definition                                                   Target
+============================ ============================================================ ==========
+``link_rate_pct``            records accepted x 100 / cycles with ``log_valid`` high,     100
+                             between ``RATE_START`` and ``RATE_STOP``
+``checker_ipc_pct``          instruction count of ``PERF`` x 100 / its cycle count,       100
+                             integer division, read by ``PERF_CHECK``
+``rollback_latency_cycles``  cycle of ``retire_rollback`` - cycle in which the marked     at most 6
+                             record is accepted - ``DETECT_TAIL_PC``
+============================ ============================================================ ==========
+
+The rate window holds only records with no idle cycle before them. Every
+segment in it replays in about five times its record count, so about six
+checkers are busy at a time and a free one remains. ``DETECT_TAIL_PC`` is a parameter of the
+testbench, stated from the RTL in the interface specification, section 6.
+
+6. Model tests
+==============
+
+The unit tests run with ``python3 -m unittest discover -s model/reference``.
+They compare the assembler with words encoded by hand (short and far branch
+and jump offsets included), the arithmetic with hand-computed results
+(division by zero and overflow included), and the replay's cause with the
+check order for loads and stores, the end checks, illegal instructions and
+timeouts. The array tests cover abort of younger segments, discard counting
+with header-like register records, the overflow boundary at 494 and 495 body
+records, and a link that would hang. Each of these groups has been seen to
+fail on a copy of the model with one deliberate fault (a wrong branch
+immediate bit, a logical right shift for ``sra``, floor division for
+``div``, a wrong store or load check order, discard without counting, and an
+overflow limit off by one).
+
+7. Regeneration
+===============
+
+``python3 tests/cases/make_cases.py`` writes every case folder, and
+``python3 tests/cases/make_cases.py NAME`` writes one. ``--check``
+regenerates every case into a scratch folder and fails if any file differs
+from the repository, and ``--list NAME`` prints one case's entries with
+their notes and its expected events. Generation of all cases takes about
+3 seconds.
+
+8. Limits
+=========
+
+The following are not covered by the cases.
+
+* The cases follow the revision A sender rules. The overflow phases and
+  the tail that ends at position 511 would hang a revision B link, and the
+  revision B timeout bit of ``ROLLBACK`` is masked out.
+* No case withholds an L2 line, because the stimulus has no entry for it.
+  The timeout comes from the watchdog alone.
+* A ``CORE_RESET`` blocks the stimulus, so a core reset cannot overlap an
+  AXI4-Lite transfer. The closest case puts transfers directly before and
+  after the reset, with the first read while the core domain is still in
+  reset.
+* Which phase of the lite clock a rollback falls on, and which read sees a
+  counter change, depend on the RTL's latencies. The cases step the timing by
+  one cycle over several phases, so both phases are reached whatever the
+  latency, but which one a given rollback lands on is not checked.
+* ``lite_phase_hold`` and the AXI4 latency range need the testbench to read
+  ``config.hex``.
+* Segment ID wrap-around at 65,536 segments and ``axi_rresp`` errors are not
+  exercised.

@@ -1,0 +1,423 @@
+# ============================================================================
+# array_model.py : dispatcher and retire prediction from a stimulus
+# ============================================================================
+
+from checker import Ambiguous, SAFE_WATCHDOG, SHORT_WATCHDOG, replay
+from records import (
+    KIND_HEADER, LOG_RECORDS, CHECKPOINT_RECORDS, REGISTER_RECORDS,
+    READY_THRESHOLD, CAUSE_OVERFLOW, CAUSE_TAIL_PC, ENABLE_RESET,
+    WATCHDOG_RESET, REG_ENABLE, REG_WATCHDOG, REG_INVALIDATE, OP_SEND, OP_CORE_RESET, OP_LITE_RESET,
+    OP_LITE_WRITE, OP_LITE_READ, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT,
+    OP_MARK_LATENCY, OP_PERF_CHECK, OP_L2_WRITE, OP_RATE_START, OP_RATE_STOP,
+    OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
+    header_pc, registers_from_records, retire_word,
+)
+
+ROLLBACK_READ_MASK = 0xFFFF000F
+DROP_MINIMUM_CYCLES = 400
+DROP_RECORD_WINDOW = 16
+SEGMENT_ID_MASK = 0xFFFF
+
+
+def watchdog_class(value):
+    if value <= SHORT_WATCHDOG:
+        return "short"
+    if value >= SAFE_WATCHDOG:
+        return "safe"
+    return "unknown"
+
+
+class StimulusError(Exception):
+    """The stimulus breaks a link rule, or its outcome would depend on
+    timing that the specification does not fix."""
+
+
+class Entry:
+    def __init__(self, op, argument=0, data=0, expect=None, note=None):
+        self.op = op
+        self.argument = argument
+        self.data = data
+        self.expect = expect
+        self.note = note
+
+    def line(self):
+        return "%02X%06X%032X" % (self.op, self.argument & 0xFFFFFF, self.data & ((1 << 128) - 1))
+
+    def __repr__(self):
+        return "%s %s %x" % (OP_NAMES.get(self.op, "?"), self.argument, self.data)
+
+
+class Event:
+    def __init__(self, segment, rollback, cause):
+        self.segment = segment
+        self.rollback = rollback
+        self.cause = cause
+
+    def word(self):
+        return retire_word(self.rollback, self.cause, self.segment.identifier)
+
+
+class Segment:
+    def __init__(self, identifier, head_pc, head_regs):
+        self.identifier = identifier
+        self.head_pc = head_pc
+        self.head_regs = head_regs
+        self.body = []
+        self.written = CHECKPOINT_RECORDS
+        self.tail_header = None
+        self.tail_regs = None
+        self.result = None
+        self.event = None
+        self.records_since_close = 0
+        self.other_entries_since_close = 0
+
+
+class Checkpoint:
+    def __init__(self, header, closes, opens):
+        self.header = header
+        self.closes = closes
+        self.opens = opens
+        self.registers = []
+        self.tail_room = 0
+
+
+class Statistics:
+    def __init__(self):
+        self.records = 0
+        self.checkpoints = 0
+        self.start_headers = 0
+        self.segments_closed = 0
+        self.instructions = 0
+        self.commits = 0
+        self.rollbacks = {}
+        self.link_cycles = 0
+        self.wait_cycles = 0
+        self.lite_operations = 0
+        self.replay_cycles = 0
+        self.rate_records = 0
+        self.rate_checkpoints = 0
+
+
+class ArrayModel:
+    def __init__(self, l2_image):
+        self.image = bytearray(l2_image)
+        self.events = []
+        self.waited = 0
+        self.stats = Statistics()
+
+        # Dispatcher
+        self.filling = None
+        self.discarding = True
+        self.registers_due = 0
+        self.checkpoint = None
+        self.next_identifier = 0
+        self.pending = []
+        self.doomed = False
+
+        # Configuration and caches
+        self.enable = ENABLE_RESET
+        self.watchdog = WATCHDOG_RESET
+        self.dirty_lines = set()
+
+        # Counters seen over AXI4-Lite count from the last core reset
+        self.reset_index = 0
+
+        self.rate_open = False
+        self.mark_pending = False
+
+    # ------------------------------------------------------------------------
+    # L2 image
+    # ------------------------------------------------------------------------
+
+    def fetch(self, address):
+        if address + 4 > len(self.image):
+            return 0
+        return int.from_bytes(self.image[address:address + 4], "little")
+
+    # ------------------------------------------------------------------------
+    # Link
+    # ------------------------------------------------------------------------
+
+    def accept(self, record):
+        self.stats.records += 1
+        for segment in self.pending:
+            segment.records_since_close += 1
+
+        if self.registers_due:
+            self.checkpoint.registers.append(record)
+            self.registers_due -= 1
+            if self.registers_due == 0:
+                self.complete_checkpoint()
+            return
+
+        if record_kind(record) == KIND_HEADER:
+            self.stats.checkpoints += 1
+            if self.rate_open:
+                self.stats.rate_checkpoints += 1
+            if self.discarding:
+                if header_start(record):
+                    if self.doomed:
+                        raise StimulusError("start header before the rollback point")
+                    self.stats.start_headers += 1
+                    self.checkpoint = Checkpoint(record, None, True)
+                    self.next_identifier = 0
+                    self.discarding = False
+                else:
+                    self.checkpoint = Checkpoint(record, None, False)
+            else:
+                self.checkpoint = Checkpoint(record, self.filling, True)
+                self.checkpoint.tail_room = max(0, min(CHECKPOINT_RECORDS, LOG_RECORDS - self.filling.written))
+            self.registers_due = REGISTER_RECORDS
+            return
+
+        if self.discarding:
+            return
+        self.filling.body.append(record)
+        self.filling.written += 1
+        if LOG_RECORDS - self.filling.written < READY_THRESHOLD:
+            raise StimulusError("body record leaves %d free records, the link hangs"
+                                % (LOG_RECORDS - self.filling.written))
+
+    def complete_checkpoint(self):
+        checkpoint = self.checkpoint
+        self.checkpoint = None
+        if checkpoint.closes is not None:
+            segment = checkpoint.closes
+            segment.tail_header = checkpoint.header
+            segment.tail_regs = registers_from_records(checkpoint.registers)
+            self.close(segment, checkpoint.tail_room < CHECKPOINT_RECORDS)
+        if checkpoint.opens:
+            regs = registers_from_records(checkpoint.registers)
+            self.filling = Segment(self.next_identifier, header_pc(checkpoint.header), regs)
+            self.next_identifier = (self.next_identifier + 1) & SEGMENT_ID_MASK
+        if self.mark_pending:
+            self.check_latency_segment(checkpoint)
+
+    def close(self, segment, overflow):
+        self.stats.segments_closed += 1
+        if self.doomed:
+            return
+        if overflow:
+            cause = CAUSE_OVERFLOW
+            segment.result = None
+        else:
+            try:
+                segment.result = replay(segment.head_pc, segment.head_regs, segment.body,
+                                        header_count(segment.tail_header), header_pc(segment.tail_header),
+                                        segment.tail_regs, self.fetch, self.watchdog)
+            except Ambiguous as reason:
+                raise StimulusError("segment %d: %s" % (segment.identifier, reason))
+            if segment.result.lines & self.dirty_lines:
+                raise StimulusError("segment %d fetches a line written since the last invalidate"
+                                    % segment.identifier)
+            cause = segment.result.cause
+            self.stats.instructions += segment.result.executed
+            self.stats.replay_cycles += segment.result.minimum_cycles()
+        segment.event = Event(segment, cause != 0, cause)
+        self.events.append(segment.event)
+        self.pending.append(segment)
+        if cause:
+            self.doomed = True
+
+    # ------------------------------------------------------------------------
+    # Entries
+    # ------------------------------------------------------------------------
+
+    def retired_through(self, count):
+        self.waited = max(self.waited, count)
+        self.pending = [segment for segment in self.pending if self.events.index(segment.event) >= self.waited]
+
+    def all_retired(self):
+        return self.waited == len(self.events)
+
+    def run(self, entries):
+        resolved = []
+        for position, entry in enumerate(entries):
+            try:
+                self.apply(entry)
+            except StimulusError as error:
+                raise StimulusError("entry %d (%r, %s): %s" % (position, entry, entry.note, error))
+            resolved.append(entry)
+        return resolved
+
+    def apply(self, entry):
+        op = entry.op
+        if op != OP_SEND:
+            for segment in self.pending:
+                segment.other_entries_since_close += 1
+        if self.mark_pending and op != OP_SEND:
+            raise StimulusError("MARK_LATENCY must be followed by the record it marks")
+
+        # After a failed segment closes, the testbench may skip any entry up
+        # to the rollback point, so only entries whose skipping is harmless
+        # may stand there.
+        if self.doomed and op not in (OP_SEND, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT):
+            if not (op == OP_LITE_READ and entry.expect in (None, "rollback_changing")):
+                raise StimulusError("%s between a failed segment and its rollback point" % OP_NAMES[op])
+
+        if op == OP_SEND:
+            if self.enable_count() < 2:
+                raise StimulusError("fewer than two enabled checkers, the link hangs")
+            if self.mark_pending and self.registers_due != 1:
+                raise StimulusError("MARK_LATENCY is not before the last tail record")
+            self.stats.link_cycles += 1 + entry.argument
+            if self.rate_open:
+                self.stats.rate_records += 1
+                if entry.argument:
+                    raise StimulusError("idle cycles inside the rate window")
+            self.accept(entry.data)
+        elif op == OP_WAIT:
+            self.stats.wait_cycles += entry.argument
+        elif op == OP_WAIT_RETIRE:
+            if entry.argument is None:
+                entry.argument = len(self.events)
+            if entry.argument > len(self.events):
+                raise StimulusError("waits for %d events, only %d can occur" % (entry.argument, len(self.events)))
+            self.retired_through(entry.argument)
+        elif op == OP_ROLLBACK_POINT:
+            self.rollback_point()
+        elif op == OP_CORE_RESET:
+            self.core_reset()
+            self.stats.wait_cycles += entry.argument
+        elif op == OP_LITE_RESET:
+            if not self.all_retired() and watchdog_class(self.watchdog) != watchdog_class(WATCHDOG_RESET):
+                raise StimulusError("lite reset changes the watchdog of a running segment")
+            self.enable = ENABLE_RESET
+            self.watchdog = WATCHDOG_RESET
+            self.stats.wait_cycles += 2 * entry.argument
+        elif op == OP_LITE_WRITE:
+            self.lite_write(entry.argument, entry.data & MASK32)
+        elif op == OP_LITE_READ:
+            self.lite_read(entry)
+        elif op == OP_MARK_LATENCY:
+            self.mark_pending = True
+        elif op == OP_PERF_CHECK:
+            self.perf_check(entry.argument)
+        elif op == OP_L2_WRITE:
+            self.l2_write(entry.argument, entry.data)
+        elif op == OP_RATE_START:
+            self.rate_open = True
+        elif op == OP_RATE_STOP:
+            self.rate_open = False
+        elif op == OP_END:
+            if self.doomed:
+                raise StimulusError("a rollback has no rollback point")
+            if self.registers_due:
+                raise StimulusError("stream ends inside a checkpoint")
+        else:
+            raise StimulusError("unknown opcode 0x%02x" % op)
+
+    def enable_count(self):
+        return bin(self.enable & 0xFFFF).count("1")
+
+    def rollback_point(self):
+        if not self.doomed:
+            raise StimulusError("rollback point with no rollback due")
+        if self.registers_due:
+            raise StimulusError("rollback point inside a checkpoint")
+        rollback = self.events[-1]
+        self.retired_through(len(self.events))
+        self.doomed = False
+        self.discarding = True
+        self.filling = None
+        self.pending = []
+
+    def core_reset(self):
+        if self.doomed:
+            raise StimulusError("core reset while a rollback is due")
+        # A segment whose tail is cut by the reset cannot have retired, so it
+        # is dropped with the rest.
+        for segment in self.pending:
+            if self.events.index(segment.event) < self.waited:
+                continue
+            slow = segment.result is not None and segment.result.minimum_cycles() >= DROP_MINIMUM_CYCLES
+            if not slow or segment.records_since_close > DROP_RECORD_WINDOW or segment.other_entries_since_close > 1:
+                raise StimulusError("segment %d may retire before the core reset" % segment.identifier)
+            self.events.remove(segment.event)
+        self.pending = []
+        self.filling = None
+        self.discarding = True
+        self.registers_due = 0
+        self.checkpoint = None
+        self.dirty_lines = set()
+        self.reset_index = len(self.events)
+
+    def lite_write(self, offset, value):
+        self.stats.lite_operations += 1
+        if offset == REG_ENABLE:
+            self.enable = value & 0xFFFF
+        elif offset == REG_WATCHDOG:
+            if not self.all_retired() and watchdog_class(self.watchdog) != watchdog_class(value & 0xFFFF):
+                raise StimulusError("watchdog changed while a segment may be running")
+            self.watchdog = value & 0xFFFF
+        elif offset == REG_INVALIDATE:
+            if value & 1:
+                self.dirty_lines = set()
+
+    def lite_read(self, entry):
+        self.stats.lite_operations += 1
+        if entry.expect is None:
+            return
+        kind = entry.expect
+        retired = self.events[self.reset_index:self.waited]
+        commits_now = sum(1 for event in retired if not event.rollback)
+        rollbacks = [event for event in retired if event.rollback]
+        if kind == "rollback":
+            value = 0
+            if rollbacks:
+                value = (rollbacks[-1].segment.identifier << 16) | rollbacks[-1].cause
+            mask = ROLLBACK_READ_MASK
+        elif kind == "commits":
+            if not self.all_retired():
+                raise StimulusError("COMMITS read while a commit may occur")
+            value = commits_now
+            mask = MASK32
+        elif kind == "commits_changing":
+            old = commits_now
+            new = sum(1 for event in self.events[self.reset_index:] if not event.rollback)
+            if new != old + 1 or len(self.events) != self.waited + 1:
+                raise StimulusError("expected exactly one commit in flight, not %d" % (new - old))
+            mask = ~(old ^ new) & MASK32
+            value = old & mask
+        elif kind == "rollback_changing":
+            if not self.doomed or len(self.events) != self.waited + 1:
+                raise StimulusError("expected exactly one rollback in flight")
+            old = 0
+            if rollbacks:
+                old = (rollbacks[-1].segment.identifier << 16) | rollbacks[-1].cause
+            new = (self.events[-1].segment.identifier << 16) | self.events[-1].cause
+            mask = ~(old ^ new) & ROLLBACK_READ_MASK
+            value = old & mask
+        elif kind == "rollbacks":
+            if not self.all_retired():
+                raise StimulusError("ROLLBACKS read while a rollback may occur")
+            value = len(rollbacks)
+            mask = MASK32
+        else:
+            raise StimulusError("unknown expectation %s" % kind)
+        entry.data = (mask << 32) | value
+
+    def perf_check(self, count):
+        if not self.all_retired() or not self.events:
+            raise StimulusError("PERF read while a segment may still commit")
+        last = self.events[-1]
+        if last.rollback or last.segment.result.executed != count:
+            raise StimulusError("PERF argument %d does not match the last commit" % count)
+
+    def l2_write(self, index, data):
+        line = (16 * index) >> 6
+        for segment in self.pending:
+            if segment.result is not None and line in segment.result.lines and self.events.index(segment.event) >= self.waited:
+                raise StimulusError("L2 line written while a running segment fetches it")
+        self.image[16 * index:16 * index + 16] = (data & ((1 << 128) - 1)).to_bytes(16, "little")
+        self.dirty_lines.add(line)
+
+    def check_latency_segment(self, checkpoint):
+        self.mark_pending = False
+        segment = checkpoint.closes
+        if segment is None or segment.event is None:
+            raise StimulusError("marked record does not close a live segment")
+        if segment.result is None or segment.result.executed != 0 or segment.event.cause != CAUSE_TAIL_PC:
+            raise StimulusError("marked segment is not a zero-instruction tail PC mismatch")
+        if self.events.index(segment.event) != self.waited:
+            raise StimulusError("marked segment is not the oldest")

@@ -1,0 +1,279 @@
+# ============================================================================
+# programs.py : test programs for the main core and checkers
+# ============================================================================
+
+from rv32_asm import assemble
+
+# Code addresses in the L2 image
+MIXED_BASE = 0x0000
+MIXED_DIVIDE_BASE = 0x0400
+LOOP_BASE = 0x0800
+SLOW_BASE = 0x0900
+STREAM_BASE = 0x0A00
+SPIN_BASE = 0x0B00
+WALK_BASE = 0x1000
+WALK_STRIDE = 0x140
+WALK_BLOCKS = 48
+PATCH_LOOP_BASE = 0x6000
+PATCH_BASE = 0x6400
+STRAIGHT_BASE = 0x7000
+
+# Data addresses of the main core, never read by a checker
+MIXED_DATA = 0x00020000
+MIXED_DIVIDE_DATA = 0x00030000
+LOOP_DATA = 0x00040000
+STREAM_DATA = 0x00050000
+WALK_DATA = 0x00060000
+PATCH_DATA = 0x00070000
+STRAIGHT_DATA = 0x00080000
+
+ENDLESS = 0x7FFFFFFF
+
+
+MIXED_BODY = """
+{p}_start:
+    li    s0, {data}
+    li    s1, {iterations}
+    li    s2, 0x13579BDF
+    li    s3, 0x2468ACE0
+{p}_loop:
+    lw    t0, 0(s0)
+    lh    t1, 6(s0)
+    lhu   t2, 10(s0)
+    lb    t3, 13(s0)
+    lbu   t4, 15(s0)
+    add   s2, s2, t0
+    sub   s3, s3, t1
+    xor   a0, s2, t2
+    or    a1, s3, t3
+    and   a2, a0, t4
+    sll   a3, a1, t3
+    srl   a4, a0, t1
+    sra   a5, s2, t2
+    slt   a6, t0, t1
+    sltu  a7, t2, t3
+    addi  t5, t0, -77
+    xori  t6, t1, 0x5A5
+    ori   t5, t5, 0x123
+    andi  t6, t6, -16
+    slli  a3, a3, 7
+    srli  a4, a4, 3
+    srai  a5, a5, 11
+    slti  a6, t0, -5
+    sltiu a7, t1, 100
+    lui   s4, 0x89ABC
+    auipc s5, 0x12
+    mul   a0, t0, t1
+    mulh  a1, t0, t2
+    mulhsu a2, t1, t0
+    mulhu a3, t0, t3
+{divides}
+    sw    s2, 16(s0)
+    sh    s3, 20(s0)
+    sb    a0, 23(s0)
+    sw    a5, 24(s0)
+    sh    t6, 29(s0)
+    lw    t1, 17(s0)
+    beq   t0, t1, {p}_skip1
+    addi  s2, s2, 1
+{p}_skip1:
+    bne   t3, t4, {p}_skip2
+    addi  s3, s3, 3
+{p}_skip2:
+    blt   t0, t1, {p}_skip3
+    xor   s2, s2, t1
+{p}_skip3:
+    bge   t1, t2, {p}_skip4
+    or    s3, s3, t2
+{p}_skip4:
+    bltu  t2, t4, {p}_skip5
+    sub   s2, s2, t4
+{p}_skip5:
+    bgeu  t3, t0, {p}_skip6
+    add   s3, s3, t3
+{p}_skip6:
+    jal   ra, {p}_subroutine
+    add   s6, s6, a0
+    fence
+    addi  s0, s0, 32
+    addi  s1, s1, -1
+    bne   s1, zero, {p}_loop
+{p}_done:
+    j     {exit}
+{p}_subroutine:
+    add   s2, s2, a1
+    xor   s3, s3, a2
+    jalr  zero, 0(ra)
+"""
+
+DIVIDE_LINES = """
+    div   a4, t0, t1
+    divu  a5, t0, t2
+    rem   a6, t1, t3
+    remu  a7, t0, t4
+"""
+
+
+def mixed(divides=False, iterations=ENDLESS, exit_address=None):
+    prefix = "mixed_divide" if divides else "mixed"
+    text = MIXED_BODY.format(p=prefix, data=MIXED_DIVIDE_DATA if divides else MIXED_DATA,
+                             iterations=iterations, divides=DIVIDE_LINES if divides else "",
+                             exit=prefix + "_done" if exit_address is None else "0x%x" % exit_address)
+    return assemble(text, MIXED_DIVIDE_BASE if divides else MIXED_BASE)
+
+
+# Dependent load, ALU and store chain, 7 instructions and 2 records a pass
+def loop():
+    return assemble("""
+loop_start:
+    li    a0, {data}
+    li    t3, {endless}
+    li    t1, 0
+loop_top:
+    lw    t0, 0(a0)
+    add   t1, t1, t0
+    xor   t2, t1, t0
+    sw    t2, 4(a0)
+    addi  a0, a0, 8
+    addi  t3, t3, -1
+    bne   t3, zero, loop_top
+loop_done:
+    j     loop_done
+""".format(data=LOOP_DATA, endless=ENDLESS), LOOP_BASE)
+
+
+# Divide chain, 4 divides in 7 instructions, touching only a0, a2 to a4 and s1
+def slow():
+    return assemble("""
+slow_start:
+    li    a0, 0x7FFFFFF1
+    li    a2, 7
+    li    s1, {endless}
+slow_loop:
+    div   a3, a0, a2
+    divu  a4, a0, a2
+    rem   a3, a4, a2
+    remu  a4, a3, a2
+    addi  a0, a0, -3
+    addi  s1, s1, -1
+    bne   s1, zero, slow_loop
+slow_done:
+    j     slow_done
+""".format(endless=ENDLESS), SLOW_BASE)
+
+
+# One load record per 4 instructions, touching only s0, t0 and t1
+def stream():
+    return assemble("""
+stream_start:
+    li    s0, {data}
+stream_loop:
+    lw    t0, 0(s0)
+    add   t1, t1, t0
+    addi  s0, s0, 4
+    bne   s0, zero, stream_loop
+stream_done:
+    j     stream_done
+""".format(data=STREAM_DATA), STREAM_BASE)
+
+
+def spin():
+    return assemble("""
+spin:
+    j     spin
+""", SPIN_BASE)
+
+
+# Blocks spread over both banks and every L0 index, one load and one store each
+def walk():
+    lines = ["walk_start:", "    li    s0, %d" % WALK_DATA, "    li    s1, %d" % ENDLESS]
+    lines.append("    j     walk_0")
+    for block in range(WALK_BLOCKS):
+        lines.append("    .org  0x%x" % (WALK_BASE + 0x40 + block * WALK_STRIDE))
+        lines.append("walk_%d:" % block)
+        lines.append("    lw    t0, 0(s0)")
+        lines.append("    add   s2, s2, t0")
+        lines.append("    sw    s2, 4(s0)")
+        lines.append("    addi  s0, s0, 8")
+        if block + 1 < WALK_BLOCKS:
+            lines.append("    jal   zero, walk_%d" % (block + 1))
+        else:
+            lines.append("    addi  s1, s1, -1")
+            lines.append("    beq   s1, zero, walk_done")
+            lines.append("    jal   zero, walk_0")
+            lines.append("walk_done:")
+            lines.append("    j     walk_done")
+    return assemble("\n".join(lines), WALK_BASE)
+
+
+def patch_loop():
+    return assemble("""
+patch_start:
+    li    s0, {data}
+    li    s1, {endless}
+    li    s2, 0x5A5A0F0F
+patch_top:
+    lw    t0, 0(s0)
+    jal   ra, {patch}
+    sw    a0, 4(s0)
+    addi  s0, s0, 8
+    addi  s1, s1, -1
+    bne   s1, zero, patch_top
+patch_done:
+    j     patch_done
+""".format(data=PATCH_DATA, endless=ENDLESS, patch=PATCH_BASE), PATCH_LOOP_BASE)
+
+
+def patch_function(version):
+    if version == 0:
+        body = """
+    add   a0, t0, t0
+    addi  a0, a0, 1
+    jalr  zero, 0(ra)
+"""
+    else:
+        body = """
+    xor   a0, t0, s2
+    slli  a0, a0, 3
+    srai  a0, a0, 1
+    sub   a0, a0, t0
+    jalr  zero, 0(ra)
+"""
+    return assemble(body, PATCH_BASE)
+
+
+# Straight-line code whose marked word a faulty main core reads differently
+def straight():
+    return assemble("""
+straight_start:
+    li    s0, {data}
+    lw    t0, 0(s0)
+    addi  t1, t0, 5
+    sw    t1, 4(s0)
+straight_mark:
+    addi  t2, t1, 9
+    lw    t3, 8(s0)
+    add   t4, t3, t2
+    sw    t4, 12(s0)
+    j     straight_start
+""".format(data=STRAIGHT_DATA), STRAIGHT_BASE)
+
+
+def load_all(builder, mixed_iterations=ENDLESS, mixed_exit=None):
+    """Load every program into the builder's L2 image and return them by
+    name."""
+    programs = {
+        "mixed": mixed(False, mixed_iterations, mixed_exit),
+        "mixed_divide": mixed(True),
+        "loop": loop(),
+        "slow": slow(),
+        "stream": stream(),
+        "spin": spin(),
+        "walk": walk(),
+        "patch_loop": patch_loop(),
+        "patch": patch_function(0),
+        "straight": straight(),
+    }
+    for program in programs.values():
+        builder.load(program)
+    return programs

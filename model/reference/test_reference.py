@@ -1,0 +1,289 @@
+# ============================================================================
+# test_reference.py : unit tests of the reference model
+# ============================================================================
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from array_model import ArrayModel, Entry, StimulusError
+from checker import Ambiguous, replay
+from main_core import MainCore
+from records import (
+    KIND_LOAD, KIND_STORE, KIND_RESERVED, CAUSE_LOAD_ADDRESS, CAUSE_LOAD_KIND,
+    CAUSE_LOAD_SIZE, CAUSE_STORE_ADDRESS, CAUSE_STORE_DATA, CAUSE_STORE_KIND,
+    CAUSE_STORE_SIZE, CAUSE_UNDERFLOW, CAUSE_LEFTOVER, CAUSE_TAIL_REGISTER,
+    CAUSE_TAIL_PC, CAUSE_ILLEGAL, CAUSE_TIMEOUT, OP_SEND,
+    OP_ROLLBACK_POINT, OP_END, body_record, header_record, register_records,
+    record_kind, record_size, record_address, record_data,
+)
+from rv32_asm import assemble
+from rv32_isa import alu, decode, extend_load, IllegalInstruction
+
+
+# ----------------------------------------------------------------------------
+# Encoder
+# ----------------------------------------------------------------------------
+
+class EncoderTest(unittest.TestCase):
+    # Words assembled by hand from the base instruction formats
+    KNOWN = [
+        ("addi x1, x0, 1", 0x00100093),
+        ("add x3, x1, x2", 0x002081B3),
+        ("sub x1, x2, x3", 0x403100B3),
+        ("srai x1, x2, 3", 0x40315093),
+        ("lw x5, -4(x6)", 0xFFC32283),
+        ("sw x2, 8(x1)", 0x0020A423),
+        ("lui x5, 0x12345", 0x123452B7),
+        ("mul x3, x1, x2", 0x022081B3),
+        ("divu x10, x11, x12", 0x02C5D533),
+        ("jalr x0, 0(x1)", 0x00008067),
+    ]
+
+    def test_known_words(self):
+        for text, word in self.KNOWN:
+            program = assemble(text, 0x100)
+            self.assertEqual(program.words[0x100], word, text)
+
+    def test_branch_and_jump_offsets(self):
+        program = assemble("""
+back:
+    nop
+    bne  x1, x0, back
+    beq  x1, x2, ahead
+    nop
+ahead:
+    jal  x0, back
+""", 0x200)
+        self.assertEqual(program.words[0x204], 0xFE009EE3)
+        self.assertEqual(program.words[0x208], 0x00208463)
+        self.assertEqual(program.words[0x210], 0xFF1FF06F)
+
+    def test_far_offsets(self):
+        program = assemble("""
+    beq  x0, x0, 0x1000
+    jal  x0, 0x1000
+    .org 0x1000
+    beq  x0, x0, 0x800
+""", 0x800)
+        self.assertEqual(program.words[0x800], 0x000000E3)
+        self.assertEqual(program.words[0x804], 0x7FC0006F)
+        self.assertEqual(program.words[0x1000], 0x800000E3)
+
+    def test_li_expansion(self):
+        program = assemble("li a0, 0x12345FFF", 0)
+        self.assertEqual(program.words[0], 0x12346537)
+        self.assertEqual(program.words[4], 0xFFF50513)
+
+    def test_round_trip(self):
+        for text, word in self.KNOWN:
+            self.assertEqual(decode(word).name, text.split()[0], text)
+
+
+# ----------------------------------------------------------------------------
+# Arithmetic
+# ----------------------------------------------------------------------------
+
+class ArithmeticTest(unittest.TestCase):
+    # Results worked out by hand
+    KNOWN = [
+        ("add", 0xFFFFFFFF, 1, 0),
+        ("sub", 0, 1, 0xFFFFFFFF),
+        ("sll", 0x80000001, 33, 0x00000002),
+        ("srl", 0x80000000, 4, 0x08000000),
+        ("sra", 0x80000000, 4, 0xF8000000),
+        ("slt", 1, 0xFFFFFFFF, 0),
+        ("sltu", 1, 0xFFFFFFFF, 1),
+        ("mul", 0x00010001, 0x00010001, 0x00020001),
+        ("mulh", 0x80000000, 0x80000000, 0x40000000),
+        ("mulhu", 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFE),
+        ("mulhsu", 0xFFFFFFFF, 0xFFFFFFFF, 0xFFFFFFFF),
+        ("div", 0xFFFFFFF9, 2, 0xFFFFFFFD),
+        ("rem", 0xFFFFFFF9, 2, 0xFFFFFFFF),
+        ("div", 5, 0, 0xFFFFFFFF),
+        ("rem", 5, 0, 5),
+        ("divu", 7, 0, 0xFFFFFFFF),
+        ("remu", 7, 0, 7),
+        ("div", 0x80000000, 0xFFFFFFFF, 0x80000000),
+        ("rem", 0x80000000, 0xFFFFFFFF, 0),
+        ("divu", 0xFFFFFFF9, 2, 0x7FFFFFFC),
+    ]
+
+    def test_known_results(self):
+        for name, a, b, result in self.KNOWN:
+            self.assertEqual(alu(name, a, b), result, "%s 0x%x 0x%x" % (name, a, b))
+
+    def test_load_extension(self):
+        self.assertEqual(extend_load("lb", 0x80), 0xFFFFFF80)
+        self.assertEqual(extend_load("lbu", 0x80), 0x80)
+        self.assertEqual(extend_load("lh", 0x8001), 0xFFFF8001)
+        self.assertEqual(extend_load("lhu", 0x8001), 0x8001)
+
+    def test_illegal_encodings(self):
+        for word in (0x00000073, 0x00100073, 0x30001073, 0x00000000, 0x0000B003, 0x02001013):
+            with self.assertRaises(IllegalInstruction, msg="0x%08x" % word):
+                decode(word)
+        self.assertEqual(decode(0x0FF0000F).name, "fence")
+
+
+# ----------------------------------------------------------------------------
+# Checker replay
+# ----------------------------------------------------------------------------
+
+PROGRAM = """
+    lw    t0, 0(s0)
+    lh    t1, 4(s0)
+    add   t2, t0, t1
+    sw    t2, 8(s0)
+    sb    t0, 13(s0)
+    lbu   t3, 13(s0)
+    addi  a0, t3, 1
+"""
+
+
+class ReplayTest(unittest.TestCase):
+    def setUp(self):
+        program = assemble(PROGRAM, 0x400)
+        self.image = dict(program.words)
+        self.core = MainCore(lambda address: self.image.get(address, 0), 0x400)
+        self.core.regs[8] = 0x20000
+        self.head_regs = list(self.core.regs)
+        self.body = self.core.run(len(program.words))
+        self.tail_regs = list(self.core.regs)
+        self.tail_pc = self.core.pc
+
+    def outcome(self, body=None, count=7, pc=None, regs=None, image=None, watchdog=0x800):
+        fetch_image = self.image if image is None else image
+        result = replay(0x400, self.head_regs, self.body if body is None else body, count,
+                        self.tail_pc if pc is None else pc, self.tail_regs if regs is None else regs,
+                        lambda address: fetch_image.get(address, 0), watchdog)
+        return result.cause
+
+    def edited(self, index, **fields):
+        body = list(self.body)
+        record = body[index]
+        values = {"kind": record_kind(record), "size": record_size(record),
+                  "address": record_address(record), "data": record_data(record)}
+        values.update(fields)
+        body[index] = body_record(values["kind"], values["size"], values["address"], values["data"])
+        return body
+
+    def test_stream_shape(self):
+        kinds = [record_kind(record) for record in self.body]
+        self.assertEqual(kinds, [KIND_LOAD, KIND_LOAD, KIND_STORE, KIND_STORE, KIND_LOAD])
+
+    def test_clean_segment_passes(self):
+        self.assertEqual(self.outcome(), 0)
+
+    def test_load_causes_in_order(self):
+        self.assertEqual(self.outcome(self.edited(0, address=0x20004)), CAUSE_LOAD_ADDRESS)
+        self.assertEqual(self.outcome(self.edited(0, size=1)), CAUSE_LOAD_SIZE)
+        self.assertEqual(self.outcome(self.edited(0, kind=KIND_STORE)), CAUSE_LOAD_KIND)
+        self.assertEqual(self.outcome(self.edited(0, kind=KIND_STORE, address=0)), CAUSE_LOAD_ADDRESS)
+        self.assertEqual(self.outcome(self.edited(1, kind=KIND_RESERVED, size=2)), CAUSE_LOAD_SIZE)
+
+    def test_store_causes_in_order(self):
+        self.assertEqual(self.outcome(self.edited(2, address=0x2000C)), CAUSE_STORE_ADDRESS)
+        self.assertEqual(self.outcome(self.edited(2, data=record_data(self.body[2]) ^ 4)), CAUSE_STORE_DATA)
+        self.assertEqual(self.outcome(self.edited(2, size=0)), CAUSE_STORE_SIZE)
+        self.assertEqual(self.outcome(self.edited(2, kind=KIND_LOAD, size=0, address=0)), CAUSE_STORE_KIND)
+        self.assertEqual(self.outcome(self.edited(2, size=1, address=0)), CAUSE_STORE_SIZE)
+        self.assertEqual(self.outcome(self.edited(3, address=0, data=0x55)), CAUSE_STORE_ADDRESS)
+
+    def test_store_data_above_size_ignored(self):
+        self.assertEqual(self.outcome(self.edited(3, data=record_data(self.body[3]) | 0xFF00)), 0)
+
+    def test_body_count_causes(self):
+        self.assertEqual(self.outcome(self.body[:-1]), CAUSE_UNDERFLOW)
+        extra = body_record(KIND_LOAD, 2, 0x30000, 0)
+        self.assertEqual(self.outcome(self.body + [extra]), CAUSE_LEFTOVER)
+
+    def test_tail_causes(self):
+        regs = list(self.tail_regs)
+        regs[10] ^= 1
+        self.assertEqual(self.outcome(regs=regs), CAUSE_TAIL_REGISTER)
+        self.assertEqual(self.outcome(pc=self.tail_pc + 4), CAUSE_TAIL_PC)
+        regs = list(self.tail_regs)
+        regs[0] = 0x1234
+        self.assertEqual(self.outcome(regs=regs), 0)
+
+    def test_illegal_and_timeout(self):
+        image = dict(self.image)
+        image[0x408] = 0x00000073
+        self.assertEqual(self.outcome(image=image), CAUSE_ILLEGAL)
+        divide = dict(self.image)
+        divide[0x418] = 0x02C5D533
+        self.assertEqual(self.outcome(image=divide, watchdog=16), CAUSE_TIMEOUT)
+
+    def test_unspecified_orders_rejected(self):
+        extra = body_record(KIND_LOAD, 2, 0x30000, 0)
+        with self.assertRaises(Ambiguous):
+            self.outcome(self.body + [extra], pc=self.tail_pc + 4)
+        with self.assertRaises(Ambiguous):
+            self.outcome(watchdog=16)
+
+
+# ----------------------------------------------------------------------------
+# Dispatcher and retire
+# ----------------------------------------------------------------------------
+
+class ArrayTest(unittest.TestCase):
+    PC = 0x100
+
+    def checkpoint(self, start, count, pc, regs=None):
+        regs = regs or [0] * 32
+        return [Entry(OP_SEND, 0, record) for record in [header_record(start, count, pc)] + register_records(regs)]
+
+    def image(self):
+        program = assemble("loop:\n    j loop\n", self.PC)
+        image = bytearray(64 * 1024)
+        image[self.PC:self.PC + 4] = program.words[self.PC].to_bytes(4, "little")
+        return image
+
+    def events(self, entries):
+        model = ArrayModel(self.image())
+        model.run(entries + [Entry(OP_END)])
+        return ["%08X" % event.word() for event in model.events]
+
+    def test_rollback_aborts_younger(self):
+        entries = self.checkpoint(True, 0, self.PC)
+        entries += self.checkpoint(False, 0, self.PC)
+        entries += self.checkpoint(False, 0, self.PC + 4)
+        entries += self.checkpoint(False, 0, self.PC + 4)
+        entries += self.checkpoint(False, 0, self.PC)
+        entries += [Entry(OP_ROLLBACK_POINT)]
+        entries += self.checkpoint(True, 0, self.PC)
+        entries += self.checkpoint(False, 0, self.PC)
+        self.assertEqual(self.events(entries), ["00000000", "8B000001", "00000000"])
+
+    def test_discard_counts_register_records(self):
+        lookalike = [0] * 32
+        for index in (3, 7, 11, 15, 19, 23, 27, 31):
+            lookalike[index] = 0xA0000100
+        entries = self.checkpoint(False, 0, self.PC, lookalike)
+        entries += self.checkpoint(True, 0, self.PC)
+        entries += self.checkpoint(False, 0, self.PC)
+        self.assertEqual(self.events(entries), ["00000000"])
+
+    def test_overflow(self):
+        load = body_record(KIND_LOAD, 2, 0x1000, 0)
+        # A tail that fits is replayed (and finds the loads left over), one
+        # that does not fit fails without replay
+        for body, expected in ((494, ["89000000"]), (495, ["8E000000"]), (501, ["8E000000"])):
+            entries = self.checkpoint(True, 0, self.PC)
+            entries += [Entry(OP_SEND, 0, load)] * body
+            entries += self.checkpoint(False, 0, self.PC)
+            entries += [Entry(OP_ROLLBACK_POINT)]
+            self.assertEqual(self.events(entries), expected, "%d body records" % body)
+
+    def test_hanging_link_rejected(self):
+        load = body_record(KIND_LOAD, 2, 0x1000, 0)
+        entries = self.checkpoint(True, 0, self.PC) + [Entry(OP_SEND, 0, load)] * 502
+        with self.assertRaises(StimulusError):
+            self.events(entries)
+
+
+if __name__ == "__main__":
+    unittest.main()
