@@ -75,8 +75,7 @@ module checker_slice
   );
 
   // Checker
-  // The module name is a keyword in SystemVerilog, so it is escaped.
-  \checker  u_checker (
+  checker_core u_checker (
     .clk          (gated_clk),
     .rst_n        (reset_n),
     .start        (segment_start),
