@@ -1,0 +1,71 @@
+# ============================================================================
+# tools.mk : commands of the synthesis and layout tools
+# ============================================================================
+# Included by the top-level Makefile. Nothing outside tools/ names a tool.
+
+SYNTH_EXE      ?= gatesyn
+LAYOUT_EXE     ?= /usr/local/bin/laypnr
+PICTURE_EXE    ?= openroad
+SYNTH_THREADS  ?= 6
+LAYOUT_THREADS ?= 6
+SYNTH_EFFORT   ?= medium
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# $(call synthesize,LEVEL): netlist, register record and reports under
+# build/LEVEL/synth. Partition macros and black boxes come from the level's
+# flow settings.
+define synthesize
+	mkdir -p build/$(1)/synth
+	SYNTH_TOP=$(1) \
+	SYNTH_OUT=$(PROJECT_DIR)/build/$(1)/synth \
+	SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_SDC=constraints/$(1)_func.sdc \
+	SYNTH_FILES="$(call design_files,$(1))" \
+	SYNTH_MACROS="$(MACROS_$(1))" \
+	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
+	$(SYNTH_EXE) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-046" build/$(1)/synth/synth.log
+endef
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+# The flow runs its OpenROAD steps in the layout tool. The synthesized
+# netlist and SDC are copied in as the flow's own synthesis results, and -o
+# keeps the flow from synthesizing again.
+flow_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
+
+define layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
+	  PROJECT_DIR=$(PROJECT_DIR) \
+	  OPENROAD_EXE=$(LAYOUT_EXE) \
+	  NUM_CORES=$(LAYOUT_THREADS) \
+	  -o $(call flow_results,$(1))/1_2_yosys.v \
+	  -o $(call flow_results,$(1))/1_2_yosys.sdc \
+	  $(2)
+endef
+
+# $(call layout_script,LEVEL,SCRIPT,ARGUMENTS): one of the project's
+# OpenROAD scripts, run in the layout tool with the level's variables.
+define layout_script
+	cd build/$(1) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
+	  MACROS="$(MACROS_$(1))" SLOW_VIEWS="$(SLOW_VIEWS_$(1))" $(3) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
+	  $(PROJECT_DIR)/$(2) > $(notdir $(basename $(2))).log 2>&1 \
+	  || { tail -20 $(notdir $(basename $(2))).log; exit 1; }
+endef
+
+# The layout tool draws no picture, so the placed DEF goes to OpenROAD.
+define picture
+	cd build/$(1) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) VIEW_LEFS="$(VIEW_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_EXE) -exit -no_init -threads 2 \
+	  $(PROJECT_DIR)/flow/common/picture.tcl > picture.log 2>&1 \
+	  || { tail -20 picture.log; exit 1; }
+endef
