@@ -1,0 +1,69 @@
+# ============================================================================
+# checker_tile.toml : sign-off of the checker tile partition
+# ============================================================================
+
+include = "signoff/checker_tile.limits.toml"
+design  = "designs/checker_tile.json"
+
+[files]
+synth = "build/checker_tile/synth/netlist.v"
+def   = "build/checker_tile/checker_tile_final.def"
+gds   = "build/checker_tile/results/asap7/checker_tile/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/checker_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/checker_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Half the period on each side of a registered boundary.
+[[timing.port]]
+name      = ["rst_n", "rec_*", "seg_*", "cfg_*", "fill_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4255]
+output_ns = [0.0, 0.4255]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# The tester strobes every port at mid-period while the chains shift.
+[[timing.port]]
+name      = ["rst_n", "rec_*", "seg_*", "cfg_*", "fill_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["clk"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties scan_out low"

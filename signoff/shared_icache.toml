@@ -1,0 +1,69 @@
+# ============================================================================
+# shared_icache.toml : sign-off of the shared cache partition
+# ============================================================================
+
+include = "signoff/shared_icache.limits.toml"
+design  = "designs/shared_icache.json"
+
+[files]
+synth = "build/shared_icache/synth/netlist.v"
+def   = "build/shared_icache/shared_icache_final.def"
+gds   = "build/shared_icache/results/asap7/shared_icache/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/shared_icache_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shared_icache_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Half the period on each side of a registered boundary.
+[[timing.port]]
+name      = ["rst_n", "fill_*", "cfg_*", "axi_*", "scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.4255]
+output_ns = [0.0, 0.4255]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+# The tester strobes every port at mid-period while the chains shift.
+[[timing.port]]
+name      = ["rst_n", "fill_*", "cfg_*", "axi_*", "scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["clk"]
+driver    = "BUFx2_ASAP7_75t_R"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x21"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; the RTL ties scan_out low"
