@@ -1,0 +1,35 @@
+# ============================================================================
+# config.mk : checker tile partition
+# ============================================================================
+
+export DESIGN_NAME = checker_tile
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/settings.mk
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+export SLOW_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_MACRO_LIBS = $(SLOW_MACRO_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core 192.78 x 194.94 um (3570 sites, 722 rows) at 62% starting utilization.
+export DIE_AREA            = 0 0 193.86 196.02
+export CORE_AREA           = 0.54 0.54 193.32 195.48
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/pins.tcl
+export PDN_TCL             = $(FLOW_DIR)/common/partition_pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY       = 0.70

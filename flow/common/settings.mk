@@ -1,0 +1,55 @@
+# ============================================================================
+# settings.mk : flow settings shared by every level
+# ============================================================================
+
+export PLATFORM            = asap7
+export PROJECT_DIR        ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR            = $(PROJECT_DIR)/flow
+export WORK_HOME           = $(PROJECT_DIR)/build/$(DESIGN_NAME)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
+export SDC_FILE            = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export ASAP7_USE_VT        = RVT LVT SLVT
+export CORNER              = WC
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Setup at SS and hold at SS and FF. The SRAM views are typical only and
+# serve both corners.
+export CORNERS             = slow fast
+export ADDITIONAL_LIBS     = $(SLOW_MACRO_LIBS)
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(SLOW_MACRO_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export MACRO_PLACE_HALO    = 1.0 1.0
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export OR_SEED                = 7
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# The hooks after the floorplan (flop swap) and after global placement
+# (stitching by location) are left free for scan insertion, whose settings
+# come from this file once it exists.
+-include $(FLOW_DIR)/scan/scan.mk
