@@ -262,9 +262,12 @@ instructions given in the tail's header, the checker compares its registers
 ``x1`` to ``x31`` and its PC with the tail.
 
 The checker implements RV32I and the M extension. FENCE and FENCE.I are
-no-ops. ECALL, EBREAK, CSR instructions and every other encoding are illegal.
+no-ops. ECALL, EBREAK, CSR instructions and every other encoding are illegal,
+and so is a taken branch or jump to an address that is not word-aligned.
 Misaligned loads and stores are executed as their address gives them, with
-no exception, and are compared as recorded.
+no exception, and are compared as recorded. Bits of a load record's data
+above the access size are not checked. An illegal instruction on a
+mispredicted path is never reported.
 
 5.2 Failure causes
 ------------------
@@ -291,8 +294,10 @@ Code Cause           Condition
 14   overflow        the tail did not fit in the log (section 4.4)
 ==== =============== ========================================================
 
-Causes 1 to 3 are checked in that order for one load, and 4 to 7 for one
-store in the order 7, 6, 4, 5. A zero-instruction segment is valid, fetches
+An illegal instruction (12) is reported ahead of every other check of the
+same instruction, and underflow (8) ahead of the record checks. Causes 1 to
+3 are checked in that order for one load, and 4 to 7 for one store in the
+order 7, 6, 4, 5. A zero-instruction segment is valid, fetches
 nothing and only compares its tail.
 
 The L0 cache and the branch target buffer keep their contents from one
@@ -304,11 +309,22 @@ L0, and only a core reset clears the branch target buffer.
 
 A checker retires one instruction per cycle while it hits in its L0 cache.
 A dependent instruction may follow an ALU or load instruction in the next
-cycle. A taken branch or jump that the branch target buffer predicts costs
-no cycle. One that it does not predict, and a mispredicted not-taken branch,
-costs 3 cycles. A multiply result is available to the second instruction
-after it (one stall cycle for a dependent next instruction). A divide or
-remainder stalls the pipeline for 33 cycles.
+cycle. The branch target buffer has 16 entries and predicts taken branches
+and JAL. A taken branch or JAL that it predicts costs no cycle. One that it
+does not predict, a mispredicted branch and every JALR cost 3 cycles. A
+multiply result is available to the second instruction after it (one stall
+cycle for a dependent next instruction). A divide or remainder stalls the
+pipeline for 33 cycles.
+
+A segment carries a fixed overhead besides its instructions: the checker
+reads the head and the tail's header before the first fetch and compares the
+tail after the last instruction. For a zero-instruction segment the tail's
+PC is compared in the 56th cycle after the checker's start (start in cycle
+0, comparison in cycle 55), whatever the data.
+
+The watchdog counts only while a segment is replayed, and a ``WATCHDOG``
+value of 0 acts as 1. ``PERF`` counts only instructions that passed their
+checks.
 
 6. Retire and rollback
 ======================
@@ -333,8 +349,8 @@ ports.
 Event                               Cycle
 =================================== ===========
 last tail record accepted           0
-tail PC mismatch detected           DETECT_TAIL_PC (to be stated from the RTL)
-``retire_rollback`` high            at most DETECT_TAIL_PC + 6
+tail PC mismatch detected           60 (``DETECT_TAIL_PC``)
+``retire_rollback`` high            at most 66
 =================================== ===========
 
 7. Clocks and resets
@@ -342,10 +358,15 @@ tail PC mismatch detected           DETECT_TAIL_PC (to be stated from the RTL)
 
 ``lite_clk`` is a gated branch of ``clk`` at half its rate, enabled by a
 divide-by-two flop that no reset clears. While the synchronized
-``lite_rst_n`` is asserted, the flop is loaded from ``lite_phase``
-(registered once on ``clk``), so that the rising edges of ``lite_clk`` fall
-where ``lite_phase`` is high. After that the flop only toggles. The AXI4-Lite
-master must run its clock in step with those edges.
+``lite_rst_n`` is asserted, the flop follows ``lite_phase`` (registered once
+on ``clk``), so that ``lite_clk`` rises at clock edge ``k + 2`` for every
+edge ``k`` at which ``lite_phase`` is sampled high. The master drives
+``lite_phase`` high at the ``clk`` edges at which its own clock rises, and
+the two clocks are then in step. While it follows, the flop rises only from
+low and never stays low for more than two cycles, so a stuck or glitching
+``lite_phase`` stretches one lite cycle at most and never stops the lite
+clock or runs it at full rate. After the lite reset the flop only toggles.
+A core reset does not touch it.
 
 Each reset is synchronized in its own domain, on assertion and on release,
 by two flops. The handshake flops of a port (``log_ready``, the AXI4 and
@@ -424,7 +445,14 @@ same edge is not seen by that read, and is seen by the next.
 
 A write to ``ENABLE`` or ``WATCHDOG`` takes effect for allocations and
 segment starts from the second ``clk`` cycle after the write is accepted.
-Disabling a busy checker does not abort its segment.
+Disabling a busy checker does not abort its segment. A read accepted at the
+same ``lite_clk`` edge as a write to the same register returns the old
+value.
+
+``ENABLE`` must keep at least two checkers enabled. A segment can only close
+when a free enabled checker can take the next one, so with one or no checker
+enabled ``log_ready`` stays low until ``ENABLE`` is written again or the core
+is reset.
 
 9.4 Two checkers missing on one line
 ------------------------------------

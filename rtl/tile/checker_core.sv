@@ -492,7 +492,7 @@ module checker_core
       f1_valid <= 1'b0;
     end
     else begin
-      f1_valid <= enter_run || (pipeline_live && f1_valid);
+      f1_valid <= (enter_run && !abort && !start) || (pipeline_live && f1_valid);
     end
   end
 
@@ -832,7 +832,11 @@ module checker_core
   always_comb begin
     ex_mismatch = 1'b0;
     ex_cause    = CAUSE_NONE;
-    if (ex_underflow) begin
+    if (ex_illegal || target_misaligned) begin
+      ex_mismatch = 1'b1;
+      ex_cause    = CAUSE_ILLEGAL;
+    end
+    else if (ex_underflow) begin
       ex_mismatch = 1'b1;
       ex_cause    = CAUSE_UNDERFLOW;
     end
@@ -867,10 +871,6 @@ module checker_core
         ex_mismatch = 1'b1;
         ex_cause    = CAUSE_STORE_DATA;
       end
-    end
-    else if (ex_illegal || target_misaligned) begin
-      ex_mismatch = 1'b1;
-      ex_cause    = CAUSE_ILLEGAL;
     end
   end
 

@@ -12,6 +12,7 @@ module lite_clocking (
   logic phase_q;
   logic load_n;
   logic divider;
+  logic divider_q;
 
   // Phase pin
   always_ff @(posedge clk) begin
@@ -25,15 +26,21 @@ module lite_clocking (
     .q   (load_n)
   );
 
-  // The divider has no reset and loads the registered phase only while the
-  // lite reset is seen on clk. It toggles otherwise, because the lite clock
-  // must neither stop nor run at full rate on a core reset or a stuck phase.
-  // A lite_clk rising edge falls on clk edge k + 2 for every clk edge k that
-  // samples lite_phase high during the lite reset. With lite_phase toggling
-  // every cycle, these are the clk edges that sample lite_phase high.
+  // The divider and its delayed copy have no reset. During the lite reset
+  // the divider follows the registered phase, but it rises only from low and
+  // never stays low for more than two cycles, so a stuck or glitching
+  // lite_phase can neither stop the lite clock nor run it at full rate. Once
+  // in step, a lite_clk rising edge falls on clk edge k + 2 for every clk
+  // edge k that samples lite_phase high; with lite_phase toggling every
+  // cycle, these are the clk edges that sample lite_phase high. Outside the
+  // lite reset the divider only toggles.
+  always_ff @(posedge clk) begin
+    divider_q <= divider;
+  end
+
   always_ff @(posedge clk) begin
     if (!load_n) begin
-      divider <= phase_q;
+      divider <= (phase_q && !divider) || (!divider && !divider_q);
     end else begin
       divider <= !divider;
     end
