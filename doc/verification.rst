@@ -361,7 +361,94 @@ segment in it replays in about five times its record count, so about six
 checkers are busy at a time and a free one remains. ``DETECT_TAIL_PC`` is a parameter of the
 testbench, stated from the RTL in the interface specification, section 6.
 
-6. Model tests
+6. Testbench
+============
+
+6.1 Structure
+-------------
+
+The testbench ``checker_array_tb`` instantiates ``checker_array`` once as
+``dut`` and runs one case folder per ``+test=NAME``, with an optional
+``+cases=DIR`` and ``+seed=N``. It drives every input at the falling clock
+edge and samples the ports at the rising edge. The lite clock edges are the
+even ``clk`` edges, and ``lite_phase`` is driven high in the cycle before
+each of them. At power-on both resets are held for 40 cycles, port checks
+start at cycle 24, and ``ID`` and ``CONFIG`` are read before the stimulus
+starts. The link sender plays the ``SEND`` entries and follows the rollback
+point rule: it completes a checkpoint whose header was accepted, withdraws
+any other offered record, and skips to the next ``ROLLBACK_POINT``.
+
+The files and their checks are listed in the following table.
+
+========================== ===================================================================
+File                       Checks
+========================== ===================================================================
+``retire_monitor.sv``      kind and segment ID of every retire event in order, commit and
+                           rollback never together, ``retire_segment`` zero while idle
+``port_monitor.sv``        ``log_ready``, ``axi_arvalid`` and R beats closed from the 5th edge
+                           of a core reset until the 3rd edge after release, ``axi_rready``
+                           high from 8 edges after release, lite handshake outputs closed
+                           during a lite reset, lite outputs moving only at lite edges, every
+                           B or R response matching an accepted request with OKAY, no unknown
+                           value on control outputs (four-state simulators only),
+                           ``scan_out`` low
+``l2_read_slave.sv``       ``ARLEN`` 3, ``ARSIZE`` 4, INCR, 64-byte alignment, one burst per
+                           ID, ``ARVALID`` and its payload held until ``ARREADY``; seeded
+                           latency, ``ARREADY`` and ``RVALID`` gaps from ``config.hex``
+``checker_array_tb.sv``    ``LITE_READ`` values under mask, ``ROLLBACK`` cause and segment
+                           against the expected events, the ``PERF`` count, every AXI4-Lite
+                           transfer complete within 400 cycles, the run watchdog, 200 quiet
+                           cycles at ``END``, the figures
+========================== ===================================================================
+
+6.2 Sequences coded in the testbench
+------------------------------------
+
+Some runs need timing that a stimulus file cannot express.
+
+* ``core_reset``: AXI4-Lite traffic (``ID``, ``COMMITS``, ``BUSY``,
+  ``ROLLBACKS`` and a write to an unlisted offset) runs across every core
+  reset. Core-domain registers read from 8 cycles into the reset must read
+  0, and at least one such read is required.
+* ``lite_reset``: each lite reset starts up to 2 x length + 2 ``SEND``
+  entries early, so records flow while it is asserted. ``ENABLE`` and
+  ``WATCHDOG`` are read in the first lite cycle after release. While a lite
+  reset is asserted, ``lite_phase`` toggles, as the master's clock does; it
+  is held constant between lite resets.
+* ``lite_cause``: ``COMMITS`` is read back to back and must lie within two
+  cycles of the count seen at the pins. At least one read must fall within
+  a cycle of a commit, and rollbacks must fall on both lite phases.
+* ``random``: read data of the two AXI4 IDs interleave, and 10% of beats
+  carry SLVERR.
+
+6.3 Results
+-----------
+
+All eleven runs pass in Verilator (the sign-off simulator) and in the
+four-state simulator on the RTL, in about 1.3 s of simulation together.
+Each check of the testbench has been seen to fail, on a corrupted
+``expected.hex``, on a design whose ``log_ready`` never rises, on one-line
+faults in copies of the RTL (retire segment off by one, ``log_ready``
+without its reset, a wrong ``ENABLE`` reset value, an inverted lite phase,
+a store-data cause reported as store-address, a wrong ``CONFIG`` value, a
+``retire_commit`` without reset), and on fifteen variants of a behavioural
+stand-in, one per port check.
+
+6.4 Limits of the testbench
+---------------------------
+
+* A lite reset with a transfer in flight is never applied, so the dropped
+  transfer of the interface specification, section 7.2, is unchecked.
+* The ``COMMITS`` window (two cycles) and the ``axi_rready`` start bound (8
+  edges) are the testbench's own tolerances.
+* Unknown values are caught only by the four-state simulator.
+* ``checker_ipc_pct`` rests on the design's own ``PERF`` counter, because
+  retirement is not visible at the pins.
+* The sender withdraws an unaccepted record when it sees a rollback, which
+  the interface specification neither allows nor forbids.
+* ``lite_wstrb`` is always all ones.
+
+7. Model tests
 ==============
 
 The unit tests run with ``python3 -m unittest discover -s model/reference``.
@@ -377,7 +464,7 @@ immediate bit, a logical right shift for ``sra``, floor division for
 ``div``, a wrong store or load check order, discard without counting, and an
 overflow limit off by one).
 
-7. Regeneration
+8. Regeneration
 ===============
 
 ``python3 tests/cases/make_cases.py`` writes every case folder, and
@@ -387,7 +474,7 @@ from the repository, and ``--list NAME`` prints one case's entries with
 their notes and its expected events. Generation of all cases takes about
 3 seconds.
 
-8. Limits
+9. Limits
 =========
 
 The following are not covered by the cases.
