@@ -202,7 +202,9 @@ arrives while a segment is filling is taken as an ordinary header (the flag
 is ignored).
 
 The sender completes every checkpoint whose header was accepted, even after
-a rollback, before it sends its start header.
+a rollback, before it sends its start header. Otherwise ``log_valid`` stays
+high until its record is accepted, except that the sender may withdraw an
+offered record when it sees ``retire_rollback``.
 
 4.2 Log capacity
 ----------------

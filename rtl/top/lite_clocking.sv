@@ -11,8 +11,9 @@ module lite_clocking (
 
   logic phase_q;
   logic load_n;
+  logic phase_d;
+  logic phase_changed;
   logic divider;
-  logic divider_q;
 
   // Phase pin
   always_ff @(posedge clk) begin
@@ -26,21 +27,23 @@ module lite_clocking (
     .q   (load_n)
   );
 
-  // The divider and its delayed copy have no reset. During the lite reset
-  // the divider follows the registered phase, but it rises only from low and
-  // never stays low for more than two cycles, so a stuck or glitching
-  // lite_phase can neither stop the lite clock nor run it at full rate. Once
-  // in step, a lite_clk rising edge falls on clk edge k + 2 for every clk
-  // edge k that samples lite_phase high; with lite_phase toggling every
-  // cycle, these are the clk edges that sample lite_phase high. Outside the
-  // lite reset the divider only toggles.
+  // The divider has no reset. During the lite reset, in a cycle in which the
+  // registered phase has just changed, it takes that phase, but it rises
+  // only from low; in any other cycle it toggles. A toggling lite_phase
+  // therefore brings it in step within two cycles, and a stuck or glitching
+  // one can neither stop the lite clock nor run it at full rate. Once in
+  // step, a lite_clk rising edge falls on clk edge k + 2 for every clk edge
+  // k that samples lite_phase high; with lite_phase toggling every cycle,
+  // these are the clk edges that sample lite_phase high.
   always_ff @(posedge clk) begin
-    divider_q <= divider;
+    phase_d <= phase_q;
   end
 
+  assign phase_changed = (phase_q != phase_d);
+
   always_ff @(posedge clk) begin
-    if (!load_n) begin
-      divider <= (phase_q && !divider) || (!divider && !divider_q);
+    if (!load_n && phase_changed) begin
+      divider <= phase_q && !divider;
     end else begin
       divider <= !divider;
     end
