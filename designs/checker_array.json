@@ -27,6 +27,7 @@
     "rtl/icache/shared_icache.sv",
     "rtl/top/lite_clocking.sv",
     "rtl/top/reset_sequencer.sv",
+    "rtl/top/lowest_free.sv",
     "rtl/top/dispatcher.sv",
     "rtl/top/retire_unit.sv",
     "rtl/top/record_channel.sv",
@@ -50,7 +51,34 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "checker_array_tb",
+    "files": [
+      "tb/l2_read_slave.sv",
+      "tb/retire_monitor.sv",
+      "tb/port_monitor.sv",
+      "tb/checker_array_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mismatch",
+      "+test=timeout",
+      "+test=younger",
+      "+test=last_free",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=lite_cause",
+      "+test=caches",
+      "+test=rollback_positions",
+      "+test=random"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/reference/array_model.py",
   "macros": [

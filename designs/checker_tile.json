@@ -34,7 +34,52 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "checker_array_tb",
+    "files": [
+      "rtl/common/sram_64x21.sv",
+      "rtl/icache/icache_plru.sv",
+      "rtl/icache/icache_bank.sv",
+      "rtl/icache/axi_read_master.sv",
+      "rtl/icache/shared_icache.sv",
+      "rtl/top/lite_clocking.sv",
+      "rtl/top/reset_sequencer.sv",
+      "rtl/top/lowest_free.sv",
+      "rtl/top/dispatcher.sv",
+      "rtl/top/retire_unit.sv",
+      "rtl/top/record_channel.sv",
+      "rtl/top/status_channel.sv",
+      "rtl/top/invalidate_sequencer.sv",
+      "rtl/top/fill_fabric.sv",
+      "rtl/top/axi_register_slice.sv",
+      "rtl/top/lite_regs.sv",
+      "rtl/top/checker_array.sv",
+      "tb/l2_read_slave.sv",
+      "tb/retire_monitor.sv",
+      "tb/port_monitor.sv",
+      "tb/checker_array_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 2,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mismatch",
+      "+test=timeout",
+      "+test=younger",
+      "+test=last_free",
+      "+test=core_reset",
+      "+test=lite_reset",
+      "+test=lite_cause",
+      "+test=caches",
+      "+test=rollback_positions",
+      "+test=random"
+    ],
+    "instance": "dut.u_tile0"
+  },
   "spec": "doc/specification.rst",
   "model": null,
   "macros": [

@@ -58,6 +58,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The bench simulates the whole array, so the other partition's SRAM needs
+# its entry too.
+[[macro]]
+name = "fakeram7_64x21"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
