@@ -157,7 +157,8 @@ Bits      Field
 The fields of a header record are given in the following table. The sender
 writes zero in bits 119:96. The dispatcher replaces them before the record
 is written to a log, so that the same word serves as the closing segment's
-tail and the new segment's head.
+tail and the new segment's head. A start header closes no segment, and its
+closing checker and segment fields are written as zero.
 
 ========= ==================================================================
 Bits      Field
@@ -217,12 +218,23 @@ count of the filling log is 512 minus the records written to it, so it is
 4.3 Ready
 ---------
 
-``log_ready`` is driven from a flop. Outside a checkpoint its next value is
-high only if, after the record accepted in the current cycle, the filling
-log has at least ``READY_THRESHOLD`` free records, some enabled checker is
-free, and the registered lowest-free choice is valid. From the cycle after a
-header is accepted until its eighth register record is accepted, the next
-value is held high.
+``log_ready`` is driven from a flop whose next state depends on flops only,
+so the record offered at the pins in the current cycle is not counted. The
+next state is high in either of these cases:
+
+* two or more register records of an accepted header are still due
+  (counted after the record in the capture flops), or the last one is due
+  and ``log_ready`` is low;
+* the filling log has at least ``READY_THRESHOLD`` free records after the
+  captured record (always true while records are discarded), some enabled
+  checker is free, and the registered lowest-free choice is valid.
+
+The free count moves to the new log when a header is captured. A high
+``log_ready`` therefore leaves room for at least ``READY_THRESHOLD - 1``
+records after the one it accepts, and one more record than the threshold
+suggests can be accepted after a body record that falls below it. A header
+sent with exactly ``READY_THRESHOLD`` free records is followed by eight
+register records with no pause.
 
 ================ ======== ===========================================================
 Revision         Value    Sender rule
@@ -337,7 +349,9 @@ checker is freed. When it reports fail, ``retire_rollback`` pulses with its
 ID, every younger segment is aborted and its checker freed, and the filling
 segment is discarded. A younger segment that fails waits until it is the
 oldest. A result that a checker reports for an allocation that has already
-been aborted is ignored (each allocation carries a tag bit).
+been aborted is ignored (each allocation carries a tag bit). A rollback
+aborts every checker that holds a segment, the failing one included. The
+retire unit retires at most one segment every second cycle.
 
 The rollback latency is counted from the cycle in which a checker's
 comparator detects the mismatch to the cycle in which ``retire_rollback`` is
