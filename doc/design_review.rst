@@ -13,7 +13,9 @@ The plan was reviewed against the requirements alone, before design work,
 by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the hazards of the link protocol. A second reading of the plan
-added the cases S1 to S6. Each finding below gives the failing case, its
+added the cases S1 to S6. Faults found later, by the protocol models and by
+a reading of the RTL against the specification, are listed as F1 to F6.
+Each finding below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. A run named here is one of the top-level testbench runs listed in the
 verification plan, or a layout run recorded under ``runs/``.
@@ -142,3 +144,46 @@ The findings and their fixes are listed in the following table.
      - The invalidate blocks lookups, drains fills, clears the shared tags,
        then the L0 tags, and only then responds; the same after core reset.
      - Run ``caches``
+   * - F1
+     - An overflowed segment's checker is never started, so after its
+       rollback it still shows an old result under the same tag, which a
+       later allocation could take for its own.
+     - serious
+     - A rollback aborts every checker that holds a segment, the failing
+       one included.
+     - Pipeline model; run ``timeout`` (overflow phases)
+   * - F2
+     - An illegal load or store encoding (LWU, LD, a store with funct3
+       100) was checked as a memory access and could commit.
+     - serious
+     - Illegal ranks ahead of every other check of the instruction.
+     - Seen in a scratch simulation of the tile; no committed run has an
+       illegal load or store encoding yet
+   * - F3
+     - An abort in the last cycle of the head load left fetch valid in an
+       idle checker, which later sent a stale fill request.
+     - minor
+     - Fetch starts only if no abort or start arrives in that cycle.
+     - Seen in a scratch simulation of the tile; no committed run yet
+   * - F4
+     - During the lite reset a stuck ``lite_phase`` stopped the lite clock
+       or ran it at full rate.
+     - minor
+     - The divider takes the phase only when it has just changed, and
+       rises only from low.
+     - Run ``lite_reset``; the four-state reset check
+   * - F5
+     - With ``ENABLE`` left at one checker, no segment can close and the
+       link stalls.
+     - minor
+     - None in the design, because a segment needs a free checker for the
+       next one. The interface requires two enabled checkers.
+     - Run ``last_free`` (two checkers)
+   * - F6
+     - Read literally, the ready rule counts the record at the pins, which
+       would refuse the first register record of a revision B checkpoint
+       sent with exactly 10 free records.
+     - serious
+     - Ready's next state uses flops only, and the interface states the
+       rule as built.
+     - Pipeline model (``broken-pipeline-count-offered`` fails)
