@@ -105,7 +105,9 @@ since the last invalidate
 
 With ``WATCHDOG`` of 2048 or more no segment times out, and with 24 or less a
 segment that reaches a divide times out, because a divide stalls the
-pipeline for 33 cycles.
+pipeline for 33 cycles. The first rule rests on every fill stall being
+shorter than 2,048 cycles, which the specification does not state. The model
+therefore refuses an L2 latency above 1,100 cycles.
 
 2.4 Dispatcher and retire
 -------------------------
@@ -129,7 +131,15 @@ timing, for example a ``WAIT_RETIRE`` for an event that cannot occur, a
 ``WATCHDOG`` change while a segment may be running, a rollback with no
 ``ROLLBACK_POINT``, or a core reset while a closed segment might retire. A
 closed segment counts as dropped by a core reset only if its replay takes at
-least 400 cycles and at most 16 records pass between its tail and the reset.
+least 400 cycles more than the waits between its tail and the reset, and at
+most 16 records pass in that time. A replay whose first line was not fetched
+since the last invalidate or core reset takes at least the L2 latency
+longer.
+
+An ``AXI_COUNT`` entry gives the least and the most AXI4 bursts since the
+last ``AXI_MARK``. The model accepts it only when every segment closed since
+the mark has retired and the number of lines those segments fetch lies
+within the two bounds.
 
 The register values that a ``LITE_READ`` expects are computed by the model.
 ``COMMITS`` and ``ROLLBACKS`` count the events since the last core reset,
@@ -194,11 +204,18 @@ Code   Name                 Action
 0x08   ``ROLLBACK_POINT``   resume point after a rollback (below)
 0x09   ``MARK_LATENCY``     the next ``SEND`` is the last tail record of a
                             zero-instruction segment with a wrong tail PC
-0x0A   ``PERF_CHECK``       read ``PERF``; bits 31:16 must equal ``argument``
+0x0A   ``PERF_CHECK``       read ``PERF``; bits 31:16 must equal ``argument``,
+                            and with bit 0 of the data set the cycle count
+                            must not exceed it
 0x0B   ``L2_WRITE``         write the 128-bit word into the L2 model at word
                             index ``argument``
 0x0C   ``RATE_START``       open the window of ``link_rate_pct``
 0x0D   ``RATE_STOP``        close that window
+0x0E   ``AXI_MARK``         start counting AXI4 read bursts
+0x0F   ``AXI_COUNT``        the bursts since the mark must lie between bits
+                            31:0 and bits 63:32
+0x10   ``AXI_LATENCY``      bursts accepted from now on draw their latency from
+                            bits 31:0 to bits 63:32
 0xFF   ``END``              wait until every expected event has been seen and
                             none arrives for 200 cycles, then finish
 ====== ==================== =====================================================
@@ -245,8 +262,8 @@ Line Name                  Meaning
 ==== ===================== ====================================================
 
 The cycle budget is four times the link and wait cycles, plus three times
-the least replay cycles, plus 60 cycles for each AXI4-Lite access, plus
-20,000.
+the least replay cycles, plus the highest L2 latency for every line that a
+segment fetches, plus 60 cycles for each AXI4-Lite access, plus 20,000.
 
 4. Runs
 =======
@@ -277,11 +294,12 @@ Run                     Checks                                                  
                         fills; a younger failure waits for the older commit;
                         both fail and the older cause is reported; a pass held
                         by an aborted checker must not commit its next segment
-``last_free``           40 segments with ``ENABLE`` = ``0x0003``, every header       4.3; R1
-                        taking the last free checker, and ``BUSY`` within the
-                        mask; after a tail PC failure, 20 divide-bound segments
+``last_free``           40 segments with ``ENABLE`` = ``0x0003``, every header       4.3, 5.2, 5.3,
+                        taking the last free checker, and ``BUSY`` within the        6, 7.1, 8, 9.5;
+                        mask; after a tail PC failure, 20 divide-bound segments      R1
                         with no body, sent 9 cycles apart, that fill every
-                        checker
+                        checker; then every pair of checkers alone in turn
+                        (below); a core reset with a fill outstanding
 ``core_reset``          power-on opens segment 0; a reset inside a checkpoint        4.1, 7.1; R3, R4,
                         whose registers hold start-header codes, with a long         R5, R6
                         segment in flight dropped; a record offered in the first
@@ -300,7 +318,7 @@ Run                     Checks                                                  
                         pairs of segments in one line; a rollback with fills in
                         flight; invalidates with fills in flight; new code
                         written to the L2, invalidated and run
-``rollback_positions``  a rollback while the sender holds each record position      4.1; S2, S3
+``rollback_positions``  a rollback while the sender holds each record position       4.1; S2, S3
                         0 to 8 of a checkpoint whose registers hold header
                         codes; twelve checkpoints sent behind a failure, so
                         that headers arrive after its rollback, then a second
@@ -330,7 +348,7 @@ Run                     Records Segments Commits  Rollbacks Causes
 ``mismatch``            2,455   62       20       15        1 to 11, 1, 1, 5, 12
 ``timeout``             1,763   11       6        3         13, 14, 14
 ``younger``             216     18       8        5         10, 11, 10, 11, 11
-``last_free``           1,272   63       62       1         11
+``last_free``           6,107   359      212      98        11 (50), 7, 9, 13 (16 each)
 ``core_reset``          316     8        6        1         11
 ``lite_reset``          605     10       10       0
 ``lite_cause``          296     17       5        12        10 and 11, six each
@@ -338,6 +356,51 @@ Run                     Records Segments Commits  Rollbacks Causes
 ``rollback_positions``  948     55       22       11        11 (ten), 5
 ``random``              3,079   101      53       20        1 to 3, 5 to 9, 11
 ======================= ======= ======== ======== ========= ============================
+
+4.3 Every checker in turn
+-------------------------
+
+The last part of ``last_free`` enables the checkers in pairs (0 and 1, then
+2 and 3, up to 14 and 15). With two checkers enabled the segments alternate
+between them, the lower first after every restart, so every mechanism below
+runs on every checker. The steps for each pair are listed in the following
+table.
+
+============================== ==================================================================
+Step                           Checks
+============================== ==================================================================
+Operand classes                divide overflow, divide and remainder by zero, every sign
+                               combination, ``MULH``, ``MULHSU`` and ``MULHU`` of extreme values,
+                               a multiply followed by a dependent add, each result stored;
+                               then the divide loop with random data
+Short segments                 one- and zero-instruction segments that pass, ``PERF`` of one
+                               instruction, ``BUSY`` outside the pair zero
+Faults                         store kind (record of kind load and of kind ``11``) and leftover
+                               on each checker, each failed segment then repeated
+Watchdog                       a timeout on each checker under ``WATCHDOG`` of 16, 0, 24, 1, 9,
+                               20, 3 and 12 (one value a pair), written with its reserved bits set
+Rollback latency               a zero-instruction tail PC failure on each checker, marked for
+                               ``rollback_latency_cycles``
+Branch target buffer           a loop of sixteen taken jumps in one line, one for every entry,
+                               warmed on each checker and then measured over 160 instructions,
+                               which must retire at one a cycle
+Slow fills                     after an invalidate, one segment on each checker whose first
+                               fetch waits 1,100 cycles for the L2 under the reset watchdog
+Ways                           four lines of bank 0 set 40 filled and two of them touched, two
+                               lines of set 41, then a fifth line of set 40 that must evict
+                               neither touched line (7 bursts); four lines of bank 1 set 31
+                               filled and visited again (5 bursts with the line it starts in)
+Registers                      ``ENABLE`` written with its reserved bits set, one unlisted offset
+                               read as zero
+============================== ==================================================================
+
+Every line of one way test also shares one L0 index, so every visit misses
+the L0 and reaches the shared cache. The burst counts rest on the tree
+PLRU rule alone: the two most recently used lines of a set are never the
+victim, whichever way each line was filled into. After the last pair, a
+segment whose first fetch waits for the slow L2 is dropped by a core reset
+150 cycles after its tail, so the reset falls while its burst is
+outstanding.
 
 5. Figures
 ==========
@@ -353,13 +416,17 @@ Figure                       Definition                                         
 ``checker_ipc_pct``          instruction count of ``PERF`` x 100 / its cycle count,       100
                              integer division, read by ``PERF_CHECK``
 ``rollback_latency_cycles``  cycle of ``retire_rollback`` - cycle in which the marked     at most 6
-                             record is accepted - ``DETECT_TAIL_PC``
+                             record is accepted - ``DETECT_TAIL_PC``, highest of the
+                             run
 ============================ ============================================================ ==========
 
 The rate window holds only records with no idle cycle before them. Every
 segment in it replays in about five times its record count, so about six
 checkers are busy at a time and a free one remains. ``DETECT_TAIL_PC`` is a parameter of the
 testbench, stated from the RTL in the interface specification, section 6.
+Every marked rollback must come exactly 5 cycles after detection, one for
+each flop on the rollback path in the design specification, section 7, so a
+latency of 6 fails the run although it meets the target.
 
 6. Testbench
 ============
@@ -385,9 +452,9 @@ File                       Checks
 ========================== ===================================================================
 ``retire_monitor.sv``      kind and segment ID of every retire event in order, commit and
                            rollback never together, ``retire_segment`` zero while idle
-``port_monitor.sv``        ``log_ready``, ``axi_arvalid`` and R beats closed from the 5th edge
-                           of a core reset until the 3rd edge after release, ``axi_rready``
-                           high from 8 edges after release, lite handshake outputs closed
+``port_monitor.sv``        ``log_ready``, ``axi_arvalid`` and ``axi_rready`` low from the 5th
+                           edge of a core reset until the 3rd edge after release,
+                           ``axi_rready`` high from 8 edges after release, lite handshake outputs closed
                            during a lite reset, lite outputs moving only at lite edges, every
                            B or R response matching an accepted request with OKAY, no unknown
                            value on control outputs (four-state simulators only),
@@ -395,10 +462,14 @@ File                       Checks
 ``l2_read_slave.sv``       ``ARLEN`` 3, ``ARSIZE`` 4, INCR, 64-byte alignment, one burst per
                            ID, ``ARVALID`` and its payload held until ``ARREADY``; seeded
                            latency, ``ARREADY`` and ``RVALID`` gaps from ``config.hex``
-``checker_array_tb.sv``    ``LITE_READ`` values under mask, ``ROLLBACK`` cause and segment
-                           against the expected events, the ``PERF`` count, every AXI4-Lite
-                           transfer complete within 400 cycles, the run watchdog, 200 quiet
-                           cycles at ``END``, the figures
+``checker_array_tb.sv``    ``ID`` and ``CONFIG`` read at power-on with the second address
+                           offered as soon as the first is accepted and read data refused
+                           for 2 lite cycles; ``LITE_READ`` values under mask, ``ROLLBACK``
+                           cause and segment against the expected events, the ``PERF``
+                           count, a ``PERF`` cycle count of at least the instruction count
+                           less one, the AXI4 burst counts, every AXI4-Lite transfer
+                           complete within 400 cycles, the rollback latency, the run
+                           watchdog, 200 quiet cycles at ``END``, the figures
 ========================== ===================================================================
 
 6.2 Sequences coded in the testbench
@@ -418,6 +489,8 @@ Some runs need timing that a stimulus file cannot express.
 * ``lite_cause``: ``COMMITS`` is read back to back and must lie within two
   cycles of the count seen at the pins. At least one read must fall within
   a cycle of a commit, and rollbacks must fall on both lite phases.
+* ``last_free``: at least one core reset must fall while an AXI4 burst is
+  outstanding.
 * ``random``: read data of the two AXI4 IDs interleave, and 10% of beats
   carry SLVERR.
 
@@ -425,7 +498,8 @@ Some runs need timing that a stimulus file cannot express.
 -----------
 
 All eleven runs pass in Verilator (the sign-off simulator) and in the
-four-state simulator on the RTL, in about 1.3 s of simulation together.
+four-state simulator on the RTL. In Verilator they take about 2.0 s
+together under the sign-off check, of which ``last_free`` takes 0.95 s.
 Each check of the testbench has been seen to fail, on a corrupted
 ``expected.hex``, on a design whose ``log_ready`` never rises, on one-line
 faults in copies of the RTL (retire segment off by one, ``log_ready``
@@ -433,6 +507,61 @@ without its reset, a wrong ``ENABLE`` reset value, an inverted lite phase,
 a store-data cause reported as store-address, a wrong ``CONFIG`` value, a
 ``retire_commit`` without reset), and on fifteen variants of a behavioural
 stand-in, one per port check.
+
+The checks added for the every-checker part were seen to fail on the inputs
+of the following table.
+
+================================ ===================================================================
+Check                            Failing input
+================================ ===================================================================
+``axi_rready`` low in reset      a copy of the RTL whose read-data register slice has no reset
+Pair of reads                    a slave that keeps ``lite_arready`` high after a handshake
+``PERF`` at most one a cycle     a span counter that never starts (checker 11)
+``PERF`` at full rate            a branch target buffer that writes one address bit as 1
+                                 (checker 0), one entry whose tag is never written (checker 12)
+``PERF`` count                   a retire count that counts idle cycles (checker 5)
+Rollback latency of 5            a zero-instruction segment that passes through the run state
+                                 (checker 4, latency 6)
+Burst count, too many            way 3 of bank 1 with its tag enable inverted, a PLRU bit of
+                                 bank 0 set 40 written by touches of other sets
+Burst count, too few             a copy of ``last_free`` that expects 8 bursts where 7 occur
+Burst outstanding at a reset     a copy of ``last_free`` without the wait before the reset
+Slow fill under the watchdog     a watchdog counter with bit 10 stuck at 0 (checker 10)
+Every pair alone                 a lowest-free choice that never picks checker 6 (the link hangs)
+Store kind, leftover             a store kind check that never fires (checker 11), a leftover
+                                 check that never fires (checker 7)
+Operand classes                  one stuck bit in the carry-save tree of the multiplier
+                                 (checker 8)
+================================ ===================================================================
+
+6.5 Mutant check
+----------------
+
+The sign-off mutant check caught 28 of the 30 mutants drawn over all modules
+(26 are needed) and 18 of the 20 drawn in control logic (14 are needed),
+where the same draw caught 23 and 9 before the every-checker part. The
+four survivors cannot be caught at the ports by any test that the
+specifications support, for the reasons in the following table.
+
+============================= =====================================================================
+Mutant                        Reason
+============================= =====================================================================
+Divider ``clear`` stuck at 0  The divider of an aborted or failed segment runs on for at most 33
+(checker 10)                  clocked cycles. Its checker's clock stops with it, and the next
+                              segment on that checker loads its head and tail for 36 cycles before
+                              its first instruction, so the stale divide has always finished.
+Cache ``axi_rready`` stuck    The top registers the cache's ready under the port reset, and the
+at 1                          pin's ready comes from the read-data slice. The copy can rise one
+                              cycle early, before the slice can hold a beat, and no beat comes
+                              before an address has been sent.
+Burst arbiter turn without    Only the order of two bursts requested in the same cycle after a
+reset                         core reset changes. The interface specification leaves that order
+                              free.
+Invalidate pulse not          A lookup that arrives in the first cycle of the invalidate is served
+blocking lookups (bank 0)     before the clear. The design blocks lookups only some cycles after
+                              the write is accepted in any case, and the specification does not
+                              give that delay, so a one-cycle shift cannot be named as a fault.
+============================= =====================================================================
 
 6.4 Limits of the testbench
 ---------------------------
@@ -447,6 +576,19 @@ stand-in, one per port check.
 * The sender withdraws an unaccepted record when it sees a rollback, which
   the interface specification neither allows nor forbids.
 * ``lite_wstrb`` is always all ones.
+* The burst counts of the way tests assume that a checker fetches no
+  further than three words past an instruction it executes and that the
+  shared cache never prefetches. The interface specification does not rule
+  either out, so a design that did would fail these counts without breaking
+  a stated rule.
+* The full-rate ``PERF`` check takes a 16-entry branch target buffer to
+  predict sixteen jumps in consecutive words. The interface specification
+  gives the number of entries, not their organization.
+* The exact rollback latency of 5 cycles rests on the flops that the design
+  specification lists, not on the interface specification, which gives only
+  the bound of 6.
+* The order of the two banks' AXI4 bursts is free in the interface
+  specification and is not checked, also after a core reset.
 
 7. Model tests
 ==============
@@ -458,11 +600,14 @@ and jump offsets included), the arithmetic with hand-computed results
 check order for loads and stores, the end checks, illegal instructions and
 timeouts. The array tests cover abort of younger segments, discard counting
 with header-like register records, the overflow boundary at 494 and 495 body
-records, and a link that would hang. Each of these groups has been seen to
-fail on a copy of the model with one deliberate fault (a wrong branch
-immediate bit, a logical right shift for ``sra``, floor division for
-``div``, a wrong store or load check order, discard without counting, and an
-overflow limit off by one).
+records, a link that would hang, the bounds of an ``AXI_COUNT``, the highest
+L2 latency, and a core reset that drops a replay waiting for its first fill.
+Each of these groups has been seen to fail on a copy of the model with one
+deliberate fault (a wrong branch immediate bit, a logical right shift for
+``sra``, floor division for ``div``, a wrong store or load check order,
+discard without counting, an overflow limit off by one, no check of the
+burst bounds, a latency limit one higher, and a replay that does not wait
+for its first fill).
 
 8. Regeneration
 ===============
@@ -482,8 +627,9 @@ The following are not covered by the cases.
 * The cases follow the revision A sender rules. The overflow phases and
   the tail that ends at position 511 would hang a revision B link, and the
   revision B timeout bit of ``ROLLBACK`` is masked out.
-* No case withholds an L2 line, because the stimulus has no entry for it.
-  The timeout comes from the watchdog alone.
+* The L2 latency goes up to 1,100 cycles (``AXI_LATENCY``), but no case
+  withholds a line for longer, so every timeout comes from a divide under a
+  short watchdog.
 * A ``CORE_RESET`` blocks the stimulus, so a core reset cannot overlap an
   AXI4-Lite transfer. The closest case puts transfers directly before and
   after the reset, with the first read while the core domain is still in
@@ -494,5 +640,4 @@ The following are not covered by the cases.
   latency, but which one a given rollback lands on is not checked.
 * ``lite_phase_hold`` and the AXI4 latency range need the testbench to read
   ``config.hex``.
-* Segment ID wrap-around at 65,536 segments and ``axi_rresp`` errors are not
-  exercised.
+* Segment ID wrap-around at 65,536 segments is not exercised.

@@ -14,6 +14,7 @@ module checker_array_tb;
   localparam int ARM_CYCLES      = 24;
   localparam int QUIET_CYCLES    = 200;
   localparam int LITE_TIMEOUT    = 400;
+  localparam int PAIR_HOLD       = 2;
   localparam int ERROR_DRAIN     = 20;
   localparam int GAP_PCT         = 20;
   localparam int ERROR_PCT       = 10;
@@ -21,6 +22,9 @@ module checker_array_tb;
   // Detection cycle of a tail PC mismatch in a zero-instruction segment,
   // counted from the cycle in which the last tail record is accepted
   localparam int DETECT_TAIL_PC  = 60;
+
+  // Flops from the comparator to the pins, as the specification lists them
+  localparam int LATENCY_FLOPS   = 5;
 
   // Stimulus opcodes
   localparam logic [7:0] OP_SEND           = 8'h01;
@@ -36,6 +40,9 @@ module checker_array_tb;
   localparam logic [7:0] OP_L2_WRITE       = 8'h0B;
   localparam logic [7:0] OP_RATE_START     = 8'h0C;
   localparam logic [7:0] OP_RATE_STOP      = 8'h0D;
+  localparam logic [7:0] OP_AXI_MARK       = 8'h0E;
+  localparam logic [7:0] OP_AXI_COUNT      = 8'h0F;
+  localparam logic [7:0] OP_AXI_LATENCY    = 8'h10;
   localparam logic [7:0] OP_END            = 8'hFF;
 
   // Register offsets and reset values
@@ -642,6 +649,66 @@ module checker_array_tb;
     ok          = 1'b1;
   endtask
 
+  // Two reads with the second address offered as soon as the first is
+  // accepted, and read data refused for hold_cycles lite cycles from then.
+  // The slave may take the second address at once or only after the first
+  // response, but each response must carry its own address's data.
+  task automatic lite_read_pair(input logic [11:0] first_addr, input logic [11:0] second_addr,
+                                input int hold_cycles, output logic [31:0] first_value,
+                                output logic [31:0] second_value, output bit ok);
+    bit ar_fire;
+    bit r_fire;
+    int addresses;
+    int responses;
+    int held;
+    int start;
+    ok           = 1'b0;
+    first_value  = '0;
+    second_value = '0;
+    addresses    = 0;
+    responses    = 0;
+    held         = 0;
+    lite_align();
+    start        = cycle;
+    lite_araddr  = first_addr;
+    lite_arvalid = 1'b1;
+    lite_rready  = 1'b0;
+    while (responses < 2) begin
+      ar_fire = lite_arvalid && (lite_arready === 1'b1);
+      r_fire  = lite_rready && (lite_rvalid === 1'b1);
+      if (r_fire && responses == 0)
+        first_value = lite_rdata;
+      else if (r_fire)
+        second_value = lite_rdata;
+      lite_cycle();
+      if (ar_fire) begin
+        addresses = addresses + 1;
+        if (addresses == 1)
+          lite_araddr = second_addr;
+        else
+          lite_arvalid = 1'b0;
+      end
+      if (r_fire)
+        responses = responses + 1;
+      if (addresses > 0 && !lite_rready) begin
+        held = held + 1;
+        if (held > hold_cycles)
+          lite_rready = 1'b1;
+      end
+      if (cycle - start > LITE_TIMEOUT) begin
+        fail($sformatf("AXI4-Lite reads of %h and %h gave %0d responses", first_addr, second_addr, responses));
+        lite_arvalid = 1'b0;
+        lite_rready  = 1'b0;
+        return;
+      end
+    end
+    if (addresses != 2)
+      fail($sformatf("two AXI4-Lite reads answered with %0d addresses accepted", addresses));
+    lite_arvalid = 1'b0;
+    lite_rready  = 1'b0;
+    ok           = 1'b1;
+  endtask
+
   // Lite reset of `lite_cycles` lite clock cycles, driven on lite edges
   task automatic lite_reset_pulse(input int lite_cycles);
     lite_align();
@@ -725,6 +792,8 @@ module checker_array_tb;
                last_rollback_cycle, marked_cycle, latency);
       if (latency > latency_highest)
         latency_highest = latency;
+      if (latency != LATENCY_FLOPS)
+        fail($sformatf("rollback latency %0d cycles, the path has %0d flops", latency, LATENCY_FLOPS));
     end
   end
 
@@ -738,6 +807,8 @@ module checker_array_tb;
   int core_reset_start       = -1;
   int core_reset_end         = -1;
   int reads_in_core_reset    = 0;
+  int resets_in_burst        = 0;
+  bit burst_reset_required   = 1'b0;
   int reads_at_commit        = 0;
   int records_in_lite_reset  = 0;
   int events_in_lite_reset   = 0;
@@ -873,6 +944,7 @@ module checker_array_tb;
   // Stimulus interpreter
   // ==========================================================================
   int entry_index;
+  int bursts_at_mark = 0;
 
   function automatic logic [7:0] opcode_at(input int index);
     return stimulus[index][159:152];
@@ -917,6 +989,8 @@ module checker_array_tb;
     rollbacks_at_reset = rollbacks_seen;
     commit_cycles.delete();
     core_reset_start   = cycle;
+    if (u_l2.queued > 0)
+      resets_in_burst = resets_in_burst + 1;
     core_reset_end     = -1;
     registers_due      = 0;
     mark_next          = 1'b0;
@@ -975,7 +1049,9 @@ module checker_array_tb;
     end
   endtask
 
-  task automatic run_perf_check(input int instructions);
+  // The span can never be shorter than one cycle per instruction. Where the
+  // entry asks for the full rate, it must not be longer either.
+  task automatic run_perf_check(input int instructions, input bit full_rate);
     logic [31:0] value;
     int          accepted;
     bit          ok;
@@ -997,6 +1073,10 @@ module checker_array_tb;
       fail("PERF gives zero cycles");
     else if (ipc_lowest < 0 || retired * 100 / span < ipc_lowest)
       ipc_lowest = retired * 100 / span;
+    if (retired == expected_count && retired < 32'hFFFF && span < retired - 1)
+      fail($sformatf("PERF gives %0d cycles for %0d instructions, more than one a cycle", span, retired));
+    if (full_rate && span > retired)
+      fail($sformatf("PERF gives %0d cycles for %0d instructions, below one a cycle", span, retired));
   endtask
 
   task automatic run_end();
@@ -1016,6 +1096,8 @@ module checker_array_tb;
       fail("no rollback followed the latency-marked record");
     if (mark_next)
       fail("MARK_LATENCY with no record after it");
+    if (burst_reset_required && resets_in_burst == 0)
+      fail("no core reset fell while an AXI4 burst was outstanding");
     if (lite_during_core_reset && reads_in_core_reset == 0)
       fail("no core-domain register read fell inside a core reset");
     if (lite_reset_in_parallel) begin
@@ -1085,7 +1167,7 @@ module checker_array_tb;
           rollbacks_passed = rollbacks_passed + 1;
         end
         OP_MARK_LATENCY: mark_next = 1'b1;
-        OP_PERF_CHECK: run_perf_check(argument);
+        OP_PERF_CHECK: run_perf_check(argument, record[0]);
         OP_L2_WRITE: begin
           if (argument >= 4096) begin
             fail($sformatf("L2_WRITE to word %0d, beyond the L2 model", argument));
@@ -1098,6 +1180,18 @@ module checker_array_tb;
           end
         end
         OP_RATE_START: rate_active = 1'b1;
+        OP_AXI_MARK: bursts_at_mark = l2_bursts;
+        OP_AXI_COUNT: begin
+          int bursts;
+          bursts = l2_bursts - bursts_at_mark;
+          if (bursts < int'(record[31:0]) || bursts > int'(record[63:32]))
+            fail($sformatf("%0d AXI4 bursts since the mark, expected %0d to %0d",
+                           bursts, record[31:0], record[63:32]));
+        end
+        OP_AXI_LATENCY: begin
+          axi_latency_min = int'(record[31:0]);
+          axi_latency_max = int'(record[63:32]);
+        end
         OP_RATE_STOP: begin
           rate_active  = 1'b0;
           rate_windows = rate_windows + 1;
@@ -1123,13 +1217,16 @@ module checker_array_tb;
     logic [31:0] value;
     int          accepted;
     bit          ok;
+    logic [31:0] second;
     lite_acquire();
-    lite_read(REG_ID, value, accepted, ok);
+    lite_read_pair(REG_ID, REG_CONFIG, PAIR_HOLD, value, second, ok);
     if (ok && value !== ID_VALUE)
       fail($sformatf("ID reads %h after power-on", value));
-    lite_read(REG_CONFIG, value, accepted, ok);
-    if (ok && value !== CONFIG_VALUE)
-      fail($sformatf("CONFIG reads %h, expected %h", value, CONFIG_VALUE));
+    if (ok && second !== CONFIG_VALUE)
+      fail($sformatf("CONFIG reads %h, expected %h", second, CONFIG_VALUE));
+    lite_read(REG_ID, value, accepted, ok);
+    if (ok && value !== ID_VALUE)
+      fail($sformatf("ID reads %h after a pair of reads", value));
     lite_release();
   endtask
 
@@ -1177,6 +1274,7 @@ module checker_array_tb;
     lite_during_core_reset = (test_name == "core_reset");
     lite_reset_in_parallel = (test_name == "lite_reset");
     poll_commits           = (test_name == "lite_cause");
+    burst_reset_required   = (test_name == "last_free");
     if (lite_reset_in_parallel)
       plan_early_lite_resets();
 

@@ -121,6 +121,8 @@ module port_monitor (
         report("axi_arvalid high while the core domain is in reset");
       if (axi_rready === 1'b1 && axi_rvalid === 1'b1)
         report("AXI4 read beat taken while the core domain is in reset");
+      else if (axi_rready === 1'b1)
+        report("axi_rready high while the core domain is in reset");
     end
 
     if (rst_n === 1'b1 && core_high_edges > RREADY_EDGES && axi_rready !== 1'b1)

@@ -9,7 +9,7 @@ from records import (
     WATCHDOG_RESET, REG_ENABLE, REG_WATCHDOG, REG_INVALIDATE, OP_SEND, OP_CORE_RESET, OP_LITE_RESET,
     OP_LITE_WRITE, OP_LITE_READ, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT,
     OP_MARK_LATENCY, OP_PERF_CHECK, OP_L2_WRITE, OP_RATE_START, OP_RATE_STOP,
-    OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
     header_pc, registers_from_records, retire_word,
 )
 
@@ -17,6 +17,9 @@ ROLLBACK_READ_MASK = 0xFFFF000F
 DROP_MINIMUM_CYCLES = 400
 DROP_RECORD_WINDOW = 16
 SEGMENT_ID_MASK = 0xFFFF
+
+# Longest L2 latency that keeps every fill stall below SAFE_WATCHDOG cycles
+FILL_LATENCY_LIMIT = 1100
 
 
 def watchdog_class(value):
@@ -70,6 +73,8 @@ class Segment:
         self.event = None
         self.records_since_close = 0
         self.other_entries_since_close = 0
+        self.wait_cycles_since_close = 0
+        self.first_line_cold = False
 
 
 class Checkpoint:
@@ -94,12 +99,13 @@ class Statistics:
         self.wait_cycles = 0
         self.lite_operations = 0
         self.replay_cycles = 0
+        self.fill_cycles = 0
         self.rate_records = 0
         self.rate_checkpoints = 0
 
 
 class ArrayModel:
-    def __init__(self, l2_image):
+    def __init__(self, l2_image, axi_latency_min=4, axi_latency_max=4):
         self.image = bytearray(l2_image)
         self.events = []
         self.waited = 0
@@ -118,6 +124,12 @@ class ArrayModel:
         self.enable = ENABLE_RESET
         self.watchdog = WATCHDOG_RESET
         self.dirty_lines = set()
+        self.axi_latency_min = axi_latency_min
+        self.axi_latency_max = axi_latency_max
+
+        # Lines fetched since the last invalidate, and since the AXI4 mark
+        self.cached_lines = set()
+        self.marked_lines = None
 
         # Counters seen over AXI4-Lite count from the last core reset
         self.reset_index = 0
@@ -213,6 +225,12 @@ class ArrayModel:
             cause = segment.result.cause
             self.stats.instructions += segment.result.executed
             self.stats.replay_cycles += segment.result.minimum_cycles()
+            self.stats.fill_cycles += len(segment.result.lines) * self.axi_latency_max
+            if segment.result.executed:
+                segment.first_line_cold = (segment.head_pc >> 6) not in self.cached_lines
+            self.cached_lines |= segment.result.lines
+            if self.marked_lines is not None:
+                self.marked_lines |= segment.result.lines
         segment.event = Event(segment, cause != 0, cause)
         self.events.append(segment.event)
         self.pending.append(segment)
@@ -242,7 +260,10 @@ class ArrayModel:
 
     def apply(self, entry):
         op = entry.op
-        if op != OP_SEND:
+        if op == OP_WAIT:
+            for segment in self.pending:
+                segment.wait_cycles_since_close += entry.argument
+        elif op != OP_SEND:
             for segment in self.pending:
                 segment.other_entries_since_close += 1
         if self.mark_pending and op != OP_SEND:
@@ -292,13 +313,19 @@ class ArrayModel:
         elif op == OP_MARK_LATENCY:
             self.mark_pending = True
         elif op == OP_PERF_CHECK:
-            self.perf_check(entry.argument)
+            self.perf_check(entry.argument, bool(entry.data & 1))
         elif op == OP_L2_WRITE:
             self.l2_write(entry.argument, entry.data)
         elif op == OP_RATE_START:
             self.rate_open = True
         elif op == OP_RATE_STOP:
             self.rate_open = False
+        elif op == OP_AXI_MARK:
+            self.marked_lines = set()
+        elif op == OP_AXI_COUNT:
+            self.axi_count(entry.data)
+        elif op == OP_AXI_LATENCY:
+            self.axi_latency(entry.data)
         elif op == OP_END:
             if self.doomed:
                 raise StimulusError("a rollback has no rollback point")
@@ -330,7 +357,8 @@ class ArrayModel:
         for segment in self.pending:
             if self.events.index(segment.event) < self.waited:
                 continue
-            slow = segment.result is not None and segment.result.minimum_cycles() >= DROP_MINIMUM_CYCLES
+            slow = segment.result is not None and \
+                self.least_replay(segment) >= DROP_MINIMUM_CYCLES + segment.wait_cycles_since_close
             if not slow or segment.records_since_close > DROP_RECORD_WINDOW or segment.other_entries_since_close > 1:
                 raise StimulusError("segment %d may retire before the core reset" % segment.identifier)
             self.events.remove(segment.event)
@@ -340,7 +368,16 @@ class ArrayModel:
         self.registers_due = 0
         self.checkpoint = None
         self.dirty_lines = set()
+        self.cached_lines = set()
         self.reset_index = len(self.events)
+
+    def least_replay(self, segment):
+        """Fewest cycles a replay can take. A segment whose first line was
+        not fetched since the last invalidate waits at least for the L2."""
+        cycles = segment.result.minimum_cycles()
+        if segment.first_line_cold:
+            cycles += self.axi_latency_min
+        return cycles
 
     def lite_write(self, offset, value):
         self.stats.lite_operations += 1
@@ -353,6 +390,7 @@ class ArrayModel:
         elif offset == REG_INVALIDATE:
             if value & 1:
                 self.dirty_lines = set()
+                self.cached_lines = set()
 
     def lite_read(self, entry):
         self.stats.lite_operations += 1
@@ -397,12 +435,34 @@ class ArrayModel:
             raise StimulusError("unknown expectation %s" % kind)
         entry.data = (mask << 32) | value
 
-    def perf_check(self, count):
+    def perf_check(self, count, full_rate=False):
         if not self.all_retired() or not self.events:
             raise StimulusError("PERF read while a segment may still commit")
         last = self.events[-1]
         if last.rollback or last.segment.result.executed != count:
             raise StimulusError("PERF argument %d does not match the last commit" % count)
+        if full_rate and last.segment.result.divides:
+            raise StimulusError("full rate asked of a segment with divides")
+
+    def axi_count(self, data):
+        least = data & MASK32
+        most = (data >> 32) & MASK32
+        if self.marked_lines is None:
+            raise StimulusError("AXI4 count with no mark")
+        if not self.all_retired():
+            raise StimulusError("AXI4 count while a segment may still fetch")
+        if not least <= len(self.marked_lines) <= most:
+            raise StimulusError("segments since the mark fetch %d lines, outside %d to %d"
+                                % (len(self.marked_lines), least, most))
+        self.marked_lines = None
+
+    def axi_latency(self, data):
+        least = data & MASK32
+        most = (data >> 32) & MASK32
+        if least < 1 or least > most or most > FILL_LATENCY_LIMIT:
+            raise StimulusError("L2 latency %d to %d outside 1 to %d" % (least, most, FILL_LATENCY_LIMIT))
+        self.axi_latency_min = least
+        self.axi_latency_max = most
 
     def l2_write(self, index, data):
         line = (16 * index) >> 6

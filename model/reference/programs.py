@@ -11,6 +11,7 @@ LOOP_BASE = 0x0800
 SLOW_BASE = 0x0900
 STREAM_BASE = 0x0A00
 SPIN_BASE = 0x0B00
+JUMPS_BASE = 0x0C00
 WALK_BASE = 0x1000
 WALK_STRIDE = 0x140
 WALK_BLOCKS = 48
@@ -259,6 +260,122 @@ straight_mark:
 """.format(data=STRAIGHT_DATA), STRAIGHT_BASE)
 
 
+# Divide and multiply operand classes, each result stored, then the divide loop
+OPERANDS_BASE = 0x0D00
+OPERANDS_DATA = 0x00090000
+
+
+def operands():
+    return assemble("""
+operands_start:
+    li    s0, {data}
+    li    t0, 0x80000000
+    li    t1, -1
+    li    t2, 0
+    li    t3, 7
+    li    t4, -7
+    li    t5, 0x7FFFFFFF
+    div   a0, t0, t1
+    rem   a1, t0, t1
+    div   a2, t3, t2
+    divu  a3, t4, t2
+    rem   a4, t4, t2
+    remu  a5, t4, t2
+    div   a6, t4, t3
+    rem   a7, t4, t3
+    sw    a0, 0(s0)
+    sw    a1, 4(s0)
+    sw    a2, 8(s0)
+    sw    a3, 12(s0)
+    sw    a4, 16(s0)
+    sw    a5, 20(s0)
+    sw    a6, 24(s0)
+    sw    a7, 28(s0)
+    div   a0, t3, t4
+    rem   a1, t3, t4
+    divu  a2, t4, t3
+    remu  a3, t0, t4
+    div   a4, t1, t0
+    divu  a5, t5, t1
+    sw    a0, 32(s0)
+    sw    a1, 36(s0)
+    sw    a2, 40(s0)
+    sw    a3, 44(s0)
+    sw    a4, 48(s0)
+    sw    a5, 52(s0)
+    mul   a0, t0, t1
+    mulh  a1, t0, t0
+    mulh  a2, t0, t1
+    mulhsu a3, t1, t1
+    mulhsu a4, t5, t1
+    mulhu a5, t1, t1
+    mulhu a6, t5, t0
+    mul   a7, t4, t4
+    add   a7, a7, a7
+    sw    a0, 56(s0)
+    sw    a1, 60(s0)
+    sw    a2, 64(s0)
+    sw    a3, 68(s0)
+    sw    a4, 72(s0)
+    sw    a5, 76(s0)
+    sw    a6, 80(s0)
+    sw    a7, 84(s0)
+    j     {divide}
+""".format(data=OPERANDS_DATA, divide=MIXED_DIVIDE_BASE), OPERANDS_BASE)
+
+
+# Sixteen taken jumps in one line, one for each branch target buffer entry
+def jumps():
+    lines = ["jumps_start:"]
+    for index in range(1, 16):
+        lines.append("    jal   zero, jumps_%d" % index)
+        lines.append("jumps_%d:" % index)
+    lines.append("    jal   zero, jumps_start")
+    return assemble("\n".join(lines), JUMPS_BASE)
+
+
+# Shared cache lines for the way tests. Every line of one set also shares
+# one L0 index, so each visit misses the L0 and looks up the shared cache.
+SET40_LINES = [0x3400, 0x5400, 0x7400, 0x9400, 0xB400]
+SET41_LINES = [0x9480, 0xB480]
+SET31_LINES = [0x0FC0, 0x2FC0, 0x4FC0, 0x6FC0]
+
+
+def way_visits():
+    """Line visits of the way tests. The first part fills the four ways of
+    bank 0 set 40 (A to D), touches A and C, fills two lines of set 41 and
+    then E, which must evict neither A nor C. The second part fills the four
+    ways of bank 1 set 31 and visits each line again."""
+    a, b, c, d, e = SET40_LINES
+    first = [a, b, c, d, a, c] + SET41_LINES + [e, a, c]
+    second = [c] + SET31_LINES + SET31_LINES
+    return first, second
+
+
+# One jump at word 0, 4, 8 or 12 of each line per visit, so that fetches past
+# a jump stay in its line
+def way_chain():
+    first, second = way_visits()
+    visits = first + second
+    used = {}
+    addresses = []
+    for line in visits:
+        addresses.append(line + 16 * used.get(line, 0))
+        used[line] = used.get(line, 0) + 1
+    spin = visits[-1] + 16 * used[visits[-1]]
+    targets = addresses[1:] + [spin]
+    text = []
+    for index, (address, target) in enumerate(zip(addresses, targets)):
+        text.append("    .org  0x%x" % address)
+        if index == 0:
+            text.append("chain_start:")
+        text.append("    j     0x%x" % target)
+    text.append("    .org  0x%x" % spin)
+    text.append("chain_done:")
+    text.append("    j     chain_done")
+    return assemble("\n".join(text), addresses[0])
+
+
 def load_all(builder, mixed_iterations=ENDLESS, mixed_exit=None):
     """Load every program into the builder's L2 image and return them by
     name."""
@@ -273,6 +390,9 @@ def load_all(builder, mixed_iterations=ENDLESS, mixed_exit=None):
         "patch_loop": patch_loop(),
         "patch": patch_function(0),
         "straight": straight(),
+        "jumps": jumps(),
+        "operands": operands(),
+        "chain": way_chain(),
     }
     for program in programs.values():
         builder.load(program)

@@ -11,7 +11,8 @@ from records import (
     LOG_RECORDS, CHECKPOINT_RECORDS, OP_SEND, OP_CORE_RESET, OP_LITE_RESET,
     OP_LITE_WRITE, OP_LITE_READ, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT,
     OP_MARK_LATENCY, OP_PERF_CHECK, OP_L2_WRITE, OP_RATE_START, OP_RATE_STOP,
-    OP_END, MASK32, header_record, register_records,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_END, MASK32, header_record,
+    register_records,
 )
 
 L2_BYTES = 64 * 1024
@@ -197,8 +198,8 @@ class CaseBuilder:
     def mark_latency(self):
         return Entry(OP_MARK_LATENCY)
 
-    def perf_check(self, count):
-        self.entries.append(Entry(OP_PERF_CHECK, count))
+    def perf_check(self, count, full_rate=False):
+        self.entries.append(Entry(OP_PERF_CHECK, count, int(full_rate)))
 
     def l2_write(self, index, value):
         self.entries.append(Entry(OP_L2_WRITE, index, value))
@@ -220,6 +221,15 @@ class CaseBuilder:
     def rate_stop(self):
         self.entries.append(Entry(OP_RATE_STOP))
 
+    def axi_mark(self):
+        self.entries.append(Entry(OP_AXI_MARK))
+
+    def axi_count(self, least, most):
+        self.entries.append(Entry(OP_AXI_COUNT, 0, (most << 32) | least))
+
+    def axi_latency(self, least, most):
+        self.entries.append(Entry(OP_AXI_LATENCY, 0, (most << 32) | least))
+
     def end(self):
         self.entries.append(Entry(OP_END))
 
@@ -238,13 +248,13 @@ class CaseResult:
 
 
 def predict(builder, initial_l2):
-    model = ArrayModel(initial_l2)
+    model = ArrayModel(initial_l2, builder.config["axi_latency_min"], builder.config["axi_latency_max"])
     entries = model.run(builder.entries)
     if not entries or entries[-1].op != OP_END:
         raise StimulusError("%s: stream does not end with END" % builder.name)
     stats = model.stats
     budget = 4 * (stats.link_cycles + stats.wait_cycles) + 3 * stats.replay_cycles \
-        + 60 * stats.lite_operations + 20000
+        + stats.fill_cycles + 60 * stats.lite_operations + 20000
     config = dict(builder.config)
     config["cycle_budget"] = budget
     return CaseResult(builder.name, initial_l2, entries, model, config)

@@ -16,7 +16,8 @@ from records import (
     CAUSE_LOAD_SIZE, CAUSE_STORE_ADDRESS, CAUSE_STORE_DATA, CAUSE_STORE_KIND,
     CAUSE_STORE_SIZE, CAUSE_UNDERFLOW, CAUSE_LEFTOVER, CAUSE_TAIL_REGISTER,
     CAUSE_TAIL_PC, CAUSE_ILLEGAL, CAUSE_TIMEOUT, OP_SEND,
-    OP_ROLLBACK_POINT, OP_END, body_record, header_record, register_records,
+    OP_ROLLBACK_POINT, OP_END, OP_WAIT, OP_WAIT_RETIRE, OP_CORE_RESET,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_LITE_WRITE, REG_INVALIDATE, body_record, header_record, register_records,
     record_kind, record_size, record_address, record_data,
 )
 from rv32_asm import assemble
@@ -242,8 +243,8 @@ class ArrayTest(unittest.TestCase):
         image[self.PC:self.PC + 4] = program.words[self.PC].to_bytes(4, "little")
         return image
 
-    def events(self, entries):
-        model = ArrayModel(self.image())
+    def events(self, entries, latency=4):
+        model = ArrayModel(self.image(), latency, latency)
         model.run(entries + [Entry(OP_END)])
         return ["%08X" % event.word() for event in model.events]
 
@@ -283,6 +284,42 @@ class ArrayTest(unittest.TestCase):
         entries = self.checkpoint(True, 0, self.PC) + [Entry(OP_SEND, 0, load)] * 502
         with self.assertRaises(StimulusError):
             self.events(entries)
+
+    # One loop instruction fetches one line, so the bursts since a mark
+    # after an invalidate must be allowed to number exactly one
+    def test_burst_count_bounds(self):
+        for least, most, accepted in ((1, 1, True), (0, 3, True), (2, 2, False), (0, 0, False)):
+            entries = [Entry(OP_LITE_WRITE, REG_INVALIDATE, 1), Entry(OP_AXI_MARK)]
+            entries += self.checkpoint(True, 0, self.PC)
+            entries += self.checkpoint(False, 1, self.PC)
+            entries += [Entry(OP_WAIT_RETIRE, 1), Entry(OP_AXI_COUNT, 0, (most << 32) | least)]
+            if accepted:
+                self.assertEqual(self.events(entries), ["00000000"])
+            else:
+                with self.assertRaises(StimulusError):
+                    self.events(entries)
+
+    def test_latency_limit(self):
+        for most, accepted in ((1100, True), (1101, False)):
+            entries = [Entry(OP_AXI_LATENCY, 0, (most << 32) | 1)]
+            if accepted:
+                self.assertEqual(self.events(entries), [])
+            else:
+                with self.assertRaises(StimulusError):
+                    self.events(entries)
+
+    # A one-instruction replay that must first fetch its line from a slow L2
+    # is dropped by a reset right after its tail, but not from a fast one
+    def test_reset_drops_replay_behind_a_fill(self):
+        for latency, dropped in ((1000, True), (4, False)):
+            entries = self.checkpoint(True, 0, self.PC)
+            entries += self.checkpoint(False, 1, self.PC)
+            entries += [Entry(OP_WAIT, 150), Entry(OP_CORE_RESET, 30)]
+            if dropped:
+                self.assertEqual(self.events(entries, latency), [])
+            else:
+                with self.assertRaises(StimulusError):
+                    self.events(entries, latency)
 
 
 if __name__ == "__main__":

@@ -355,7 +355,173 @@ def case_last_free(builder):
     builder.segment(7)
     builder.wait_retire()
     builder.lite_read(REG_COMMITS, expect="commits")
+
+    # Each pair of checkers alone in turn
+    end_phase(builder, "ends the divide chain")
+    every_checker(builder, programs)
     builder.end()
+
+
+# ----------------------------------------------------------------------------
+# Every checker in turn (part of last_free)
+# ----------------------------------------------------------------------------
+
+# Watchdog limits of the timeout phases, one per pair of checkers
+PAIR_WATCHDOGS = (16, 0, 24, 1, 9, 20, 3, 12)
+
+# Offsets that no register uses, read once for each pair
+UNLISTED_OFFSETS = (0x028, 0x02C, 0x040, 0x100, 0x3FC, 0x800, 0xF00, 0xFFC)
+
+# L2 latency of the long fills, beyond half the reset watchdog
+SLOW_FILL = 1100
+
+JUMP_SEGMENT = 160
+
+
+def fail_and_repeat(builder, count, note, fault=None, after_rollback=None):
+    """Close the filling segment with a fault, send a younger segment, and
+    after the rollback repeat the failed segment from its head."""
+    head = builder.core.snapshot()
+    builder.segment(count, fault=fault, tail={"note": note})
+    builder.segment(20)
+    rollback_readback(builder)
+    if after_rollback:
+        after_rollback()
+    builder.restore(head)
+    builder.checkpoint()
+
+
+def end_phase(builder, note):
+    builder.checkpoint(count=0, pc=builder.core.pc + 4, note=note)
+    rollback_readback(builder)
+
+
+def every_checker(builder, programs):
+    divide_start = programs["mixed_divide"]["mixed_divide_start"]
+    operands_start = programs["operands"]["operands_start"]
+    mixed_start = programs["mixed"]["mixed_start"]
+    jumps_start = programs["jumps"]["jumps_start"]
+    chain_start = programs["chain"]["chain_start"]
+    first_visits, second_visits = P.way_visits()
+    first_lines = len(set(first_visits))
+    second_lines = len(set(second_visits))
+
+    # After every restart the two enabled checkers alternate, the lower first
+    for pair in range(8):
+        low = 2 * pair
+        mask = 3 << low
+        builder.lite_write(REG_ENABLE, 0xA5A50000 | mask)
+        builder.lite_read(REG_ENABLE, mask)
+        builder.lite_read(UNLISTED_OFFSETS[pair], 0)
+
+        # Multiply and divide operand classes, one- and zero-instruction segments
+        builder.set_state(operands_start, builder.random_regs())
+        builder.checkpoint(note="checkers %d and %d" % (low, low + 1))
+        builder.segment(70)
+        builder.segment(90)
+        builder.lite_read(REG_BUSY, 0, mask=0xFFFF & ~mask)
+        builder.segment(1)
+        builder.segment(0)
+        builder.segment(0)
+        builder.segment(1)
+        builder.wait_retire()
+        builder.perf_check(1)
+
+        # Store kind and leftover faults on each checker
+        for position, kind in ((0, KIND_LOAD), (1, KIND_RESERVED)):
+            if position:
+                builder.segment(30)
+            fail_and_repeat(builder, 70, "store kind on checker %d" % (low + position),
+                            change(KIND_STORE, 0, lambda r, kind=kind: edit(r, kind=kind)))
+        for position in (0, 1):
+            if position:
+                builder.segment(30)
+            fail_and_repeat(builder, 40, "leftover on checker %d" % (low + position), append_load)
+
+        # Timeouts under a short watchdog
+        def reset_watchdog():
+            builder.lite_write(REG_WATCHDOG, WATCHDOG_RESET)
+        builder.lite_write(REG_WATCHDOG, 0x5A5A0000 | PAIR_WATCHDOGS[pair])
+        builder.lite_read(REG_WATCHDOG, PAIR_WATCHDOGS[pair])
+        fail_and_repeat(builder, 80, "timeout on checker %d" % low, after_rollback=reset_watchdog)
+        builder.segment(30)
+        builder.wait_retire()
+        builder.lite_write(REG_WATCHDOG, PAIR_WATCHDOGS[pair])
+        fail_and_repeat(builder, 80, "timeout on checker %d" % (low + 1), after_rollback=reset_watchdog)
+
+        # Zero-instruction tail PC failures with the rollback latency
+        for position in (0, 1):
+            if position:
+                builder.segment(20)
+                builder.wait_retire()
+            builder.checkpoint(count=0, pc=builder.core.pc + 4, inside={8: [builder.mark_latency()]},
+                               note="tail PC on checker %d" % (low + position))
+            rollback_readback(builder)
+            builder.checkpoint()
+
+        # Jumps that fill every branch target buffer entry, warmed and then
+        # measured on the same checker
+        builder.wait_retire()
+        end_phase(builder, "ends the faults")
+        builder.set_state(jumps_start, builder.random_regs())
+        builder.checkpoint()
+        builder.segment(48)
+        builder.segment(48)
+        builder.segment(JUMP_SEGMENT)
+        builder.wait_retire()
+        builder.perf_check(JUMP_SEGMENT, full_rate=True)
+        builder.segment(JUMP_SEGMENT)
+        builder.wait_retire()
+        builder.perf_check(JUMP_SEGMENT, full_rate=True)
+        end_phase(builder, "ends the jumps")
+
+        # Fills from a slow L2 under the reset watchdog
+        builder.wait(200)
+        builder.lite_write(REG_INVALIDATE, 1)
+        builder.axi_latency(SLOW_FILL, SLOW_FILL)
+        builder.set_state(mixed_start, builder.random_regs())
+        builder.checkpoint()
+        builder.segment(12)
+        builder.wait_retire()
+        builder.lite_write(REG_INVALIDATE, 1)
+        builder.segment(12)
+        builder.wait_retire()
+        builder.axi_latency(4, 4)
+        end_phase(builder, "ends the slow fills")
+
+        # Way tests, counting the AXI4 bursts of each part
+        builder.wait(200)
+        builder.lite_write(REG_INVALIDATE, 1)
+        builder.axi_mark()
+        builder.set_state(chain_start, builder.random_regs())
+        builder.checkpoint()
+        builder.segment(len(first_visits))
+        builder.wait_retire()
+        builder.axi_count(first_lines, first_lines)
+        builder.lite_write(REG_INVALIDATE, 1)
+        builder.axi_mark()
+        builder.segment(len(second_visits))
+        builder.wait_retire()
+        builder.axi_count(second_lines, second_lines)
+        end_phase(builder, "ends the way tests")
+
+    # Core reset while a fill from the slow L2 is outstanding
+    builder.lite_write(REG_INVALIDATE, 1)
+    builder.axi_latency(SLOW_FILL, SLOW_FILL)
+    builder.set_state(mixed_start, builder.random_regs())
+    builder.checkpoint()
+    builder.segment(12, tail={"note": "dropped with its fill outstanding"})
+    builder.wait(150)
+    builder.core_reset(30)
+    builder.axi_latency(4, 4)
+    builder.lite_write(REG_ENABLE, ENABLE_RESET)
+    builder.set_state(divide_start, builder.random_regs())
+    builder.checkpoint(note="start header after the reset")
+    for _ in range(6):
+        builder.segment(40)
+    builder.wait_retire()
+    builder.lite_read(REG_COMMITS, expect="commits")
+    builder.lite_read(REG_ROLLBACKS, expect="rollbacks")
 
 
 # ----------------------------------------------------------------------------
