@@ -136,7 +136,8 @@ The findings and their fixes are listed in the following table.
      - serious
      - An abort never cancels an issued fill; the L0 keeps its miss and
        address until the whole line has returned.
-     - Run ``caches``
+     - Run ``caches`` (abort with a fill pending, then a miss on another
+       line by the same checker)
    * - S6
      - During an invalidate, an L0 refills from a shared set that is not
        yet cleared and keeps the old line.
@@ -157,14 +158,16 @@ The findings and their fixes are listed in the following table.
        100) was checked as a memory access and could commit.
      - serious
      - Illegal ranks ahead of every other check of the instruction.
-     - Seen in a scratch simulation of the tile; no committed run has an
-       illegal load or store encoding yet
+     - Run ``mismatch`` (the five illegal load and store encodings over
+       matching records)
    * - F3
      - An abort in the last cycle of the head load left fetch valid in an
        idle checker, which later sent a stale fill request.
      - minor
      - Fetch starts only if no abort or start arrives in that cycle.
-     - Seen in a scratch simulation of the tile; no committed run yet
+     - Run ``caches`` (aborts over the whole head load, with a burst
+       count after the restart); the last cycle itself is not visible at
+       the ports
    * - F4
      - During the lite reset a stuck ``lite_phase`` stopped the lite clock
        or ran it at full rate.

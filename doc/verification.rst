@@ -139,7 +139,21 @@ longer.
 An ``AXI_COUNT`` entry gives the least and the most AXI4 bursts since the
 last ``AXI_MARK``. The model accepts it only when every segment closed since
 the mark has retired and the number of lines those segments fetch lies
-within the two bounds.
+within the two bounds. A line not fetched since the last invalidate makes a
+burst. A line fetched before the mark makes none only while no other line
+of its shared cache set has been fetched since the invalidate, and may
+make one otherwise.
+
+A segment closed behind a failing one is started and then aborted. It
+surely fetches its first line if the failing segment replays for at least
+400 cycles after the abortee's close, with at most 16 records and no other
+entry between the two closes, and it may fetch any line of its own replay.
+The first two segments after a start header take the lowest and the second
+lowest enabled checker, because every checker is free then. An
+``AXI_ORDER`` entry is accepted only when the bursts since the mark are
+exactly its two lines, the first fetched for certain by an aborted segment
+on a known checker, and the second fetched first by a segment opened after
+that rollback on the same checker.
 
 The register values that a ``LITE_READ`` expects are computed by the model.
 ``COMMITS`` and ``ROLLBACKS`` count the events since the last core reset,
@@ -216,6 +230,10 @@ Code   Name                 Action
                             31:0 and bits 63:32
 0x10   ``AXI_LATENCY``      bursts accepted from now on draw their latency from
                             bits 31:0 to bits 63:32
+0x11   ``AXI_ORDER``        the bursts since the mark must be one for the line
+                            at bits 31:0 and then one for the line at bits
+                            63:32, whose address is accepted after the last
+                            beat of the first
 0xFF   ``END``              wait until every expected event has been seen and
                             none arrives for 200 cycles, then finish
 ====== ==================== =====================================================
@@ -283,10 +301,11 @@ Run                     Checks                                                  
                         on a checker that ran the loop before (``ENABLE`` =
                         ``0x0003``); a zero-instruction tail PC failure as the
                         oldest segment
-``mismatch``            each cause 1 to 12 in its own phase, plus a missing and      5.2, 6
+``mismatch``            each cause 1 to 12 in its own phase, plus a missing and      5.2, 6; F2
                         an extra record in mid-body, each cause read from
                         ``ROLLBACK``; the failed segment is then repeated and
-                        commits
+                        commits; illegal load and store encodings over
+                        matching records (section 4.4)
 ``timeout``             ``WATCHDOG`` = 16 and a divide; a tail ending exactly at     4.4, 5.2, 8
                         position 511 (passes); tails started with 8 and with 2
                         free records (overflow)
@@ -314,10 +333,11 @@ Run                     Checks                                                  
                         register, tail PC), each pair released one cycle later
                         than the one before, with reads of ``ROLLBACK`` across
                         the change; reads of ``COMMITS`` across a commit
-``caches``              L0 and shared misses of many checkers on both banks;         9.4, 9.5, 9.7; S5, S6
-                        pairs of segments in one line; a rollback with fills in
+``caches``              L0 and shared misses of many checkers on both banks;         9.4, 9.5, 9.7; S5,
+                        pairs of segments in one line; a rollback with fills in      S6, F3
                         flight; invalidates with fills in flight; new code
-                        written to the L2, invalidated and run
+                        written to the L2, invalidated and run; an abort with a
+                        fill pending and aborts in the head load (section 4.5)
 ``rollback_positions``  a rollback while the sender holds each record position       4.1; S2, S3
                         0 to 8 of a checkpoint whose registers hold header
                         codes; twelve checkpoints sent behind a failure, so
@@ -345,14 +365,14 @@ the testbench may skip after a rollback.
 Run                     Records Segments Commits  Rollbacks Causes
 ======================= ======= ======== ======== ========= ============================
 ``workload``            2,953   16       15       1         11
-``mismatch``            2,455   62       20       15        1 to 11, 1, 1, 5, 12
+``mismatch``            2,651   77       25       20        1 to 11, 1, 1, 5, 12 (six)
 ``timeout``             1,763   11       6        3         13, 14, 14
 ``younger``             216     18       8        5         10, 11, 10, 11, 11
 ``last_free``           6,107   359      212      98        11 (50), 7, 9, 13 (16 each)
 ``core_reset``          316     8        6        1         11
 ``lite_reset``          605     10       10       0
 ``lite_cause``          296     17       5        12        10 and 11, six each
-``caches``              951     68       60       2         11, 11
+``caches``              2,841   254      156      27        11 (27)
 ``rollback_positions``  948     55       22       11        11 (ten), 5
 ``random``              3,079   101      53       20        1 to 3, 5 to 9, 11
 ======================= ======= ======== ======== ========= ============================
@@ -401,6 +421,99 @@ victim, whichever way each line was filled into. After the last pair, a
 segment whose first fetch waits for the slow L2 is dropped by a core reset
 150 cycles after its tail, so the reset falls while its burst is
 outstanding.
+
+4.4 Illegal load and store encodings
+-------------------------------------
+
+The ``mismatch`` run ends with five phases whose replayed code holds an
+illegal load or store encoding, listed in the following table. The L2
+holds the illegal word, and the main core model executes the legal word
+named in the table, so the body record has the address, the kind and the
+size of the low funct3 bits of the illegal word. The segment would commit
+if the illegal word were checked as an access, and the model predicts
+cause 12 from its own decoding. Each failing segment is the second after a
+start header and runs on the second enabled checker.
+
+================ ====================== ============ ====================
+Encoding         Main core executes     Record size  Destination
+================ ====================== ============ ====================
+load funct3 011  ``lw zero, 8(s0)``     3            ``x0``
+load funct3 110  ``lw t2, 8(s0)``       2            ``t2``
+load funct3 111  ``lw zero, 8(s0)``     3            ``x0``
+store funct3 011 ``sw t1, 8(s0)``       3            --
+store funct3 100 ``sb t1, 8(s0)``       0            --
+================ ====================== ============ ====================
+
+4.5 Aborts with fills in flight
+-------------------------------
+
+Two rounds at the end of ``caches`` abort a checker while its fill is
+outstanding. After an invalidate, a divide loop is run once so that its
+line is in the shared cache. The L2 latency is then set to 1,100 cycles.
+The older segment (22 instructions, 12 divides, at least 406 cycles) fails
+its tail PC, and the younger segment behind it, on the second checker,
+misses on line X (``0x7A80``). After the rollback the latency goes back to
+4, and the same checker runs a segment that misses on line Y, in the other
+bank (``0x7AC0``) in the first round and at the L0 index of X
+(``0x7E80``) in the second. That segment must commit, and ``AXI_ORDER``
+requires exactly one burst for X and then one for Y, accepted after the
+last beat of X. No jump leads to X in the older segment's code, so no
+branch target buffer fetches it ahead. In the RTL run the rollback came 432
+cycles after the request for X and 683 cycles before its last beat, and
+the request for Y left the tile 24 cycles after that beat.
+
+Nine more rounds abort checkers in their head load. A zero-instruction
+tail PC failure is followed by seven one-instruction segments that close
+9 cycles apart, the first after a delay of 0 to 8 idle cycles, one delay a
+round, each segment in a line of its own. The rollback therefore meets
+these segments at every offset from their start over about 55 cycles, and
+in the RTL run the 54 aborts fell on every cycle from 1 to 54 after a
+start, which holds the head load of 36 cycles. After the rollback, a wait
+of 300 cycles lets every fill in flight end. Ten segments of 100
+instructions in one line are then started, so the allocation walks up
+over every aborted checker, and ``AXI_COUNT`` requires exactly one burst
+(the line of those segments).
+
+This catches a checker that keeps a stale fetch through an abort and
+issues it when it is started again, if the line of its aborted segment
+was never fetched, because that line then makes a second burst. It does
+not catch a stale request issued at once, before the mark, or one for a
+line that an earlier fetch has left in the shared cache, and it cannot
+show that an abort fell in the last cycle of the head load, because the
+head load is not visible at the ports. The same rounds close a segment in
+every cycle around a rollback decision (case P8 below).
+
+4.6 Protocol model cases
+------------------------
+
+The counterexample cases of the protocol model are run as listed in the
+following table.
+
+==== ======================= ===================================================================
+Case Run                     What is checked
+==== ======================= ===================================================================
+P1   ``timeout``             a tail ending exactly at position 511 starts with 9 free records;
+                             the run passes, and the register record check (section 6.1) holds
+P2   ``last_free``           every header takes the last free checker of two, and divide-bound
+                             segments fill every checker; register record check, events in
+                             order, no hang
+P3   ``last_free``           each pair of checkers alone with zero- and one-instruction
+                             segments; every segment commits in order
+P4   ``rollback_positions``  a rollback at each record position 0 to 8 of a checkpoint whose
+                             registers hold header codes; the start header opens segment 0
+P5   ``rollback_positions``  twelve checkpoints behind a failure, then a second rollback that
+                             must name segment 2
+P6   ``last_free``           with two checkers every commit frees the checker that the next
+                             header takes at once; its new segment must retire on its own
+                             result
+P7   ``timeout``             overflow phases (cause 14) and the segments after them, on the
+                             checkers that they find; which allocation a checker is on is not
+                             controlled
+P8   ``caches``              segments closing 9 cycles apart with a delay of 0 to 8, so that one
+                             closes in each cycle around the rollback decision; every later
+                             segment commits
+P9   none                    revision B only; the runs use the revision A sender and RTL
+==== ======================= ===================================================================
 
 5. Figures
 ==========
@@ -462,7 +575,10 @@ File                       Checks
 ``l2_read_slave.sv``       ``ARLEN`` 3, ``ARSIZE`` 4, INCR, 64-byte alignment, one burst per
                            ID, ``ARVALID`` and its payload held until ``ARREADY``; seeded
                            latency, ``ARREADY`` and ``RVALID`` gaps from ``config.hex``
-``checker_array_tb.sv``    ``ID`` and ``CONFIG`` read at power-on with the second address
+``checker_array_tb.sv``    register records 1 to 7 of an accepted header never refused, the
+                           last one refused for at most one cycle; the ``AXI_ORDER`` lines
+                           and their cycles;
+                           ``ID`` and ``CONFIG`` read at power-on with the second address
                            offered as soon as the first is accepted and read data refused
                            for 2 lite cycles; ``LITE_READ`` values under mask, ``ROLLBACK``
                            cause and segment against the expected events, the ``PERF``
@@ -498,8 +614,9 @@ Some runs need timing that a stimulus file cannot express.
 -----------
 
 All eleven runs pass in Verilator (the sign-off simulator) and in the
-four-state simulator on the RTL. In Verilator they take about 2.0 s
-together under the sign-off check, of which ``last_free`` takes 0.95 s.
+four-state simulator on the RTL. In Verilator they take about 2.2 s
+together, of which ``last_free`` takes 0.93 s, ``mismatch`` 0.30 s and
+``caches`` 0.19 s.
 Each check of the testbench has been seen to fail, on a corrupted
 ``expected.hex``, on a design whose ``log_ready`` never rises, on one-line
 faults in copies of the RTL (retire segment off by one, ``log_ready``
@@ -532,7 +649,22 @@ Store kind, leftover             a store kind check that never fires (checker 11
                                  check that never fires (checker 7)
 Operand classes                  one stuck bit in the carry-save tree of the multiplier
                                  (checker 8)
+Illegal loads                    a decoder that takes every load funct3 as legal (load funct3
+                                 011 commits)
+Illegal stores                   a decoder that takes every store funct3 as legal (store funct3
+                                 011 commits)
+Aborts in the head load          fetch started on the head load's last step whatever the abort
+                                 (2 bursts where 1 is allowed)
+``AXI_ORDER``                    a copy of ``caches`` whose first order entry names line
+                                 ``0x7A40`` as the second line
+Register records held            a dispatcher whose ready does not hold for the register
+                                 records (record 3 refused in ``workload`` and ``last_free``)
 ================================ ===================================================================
+
+The cycle half of ``AXI_ORDER`` (the second address after the last beat of
+the first) has not been seen to fail. A copy of the RTL whose L0 takes a
+new miss while one is pending fails ``caches`` in an earlier phase (a
+timeout), not in the order check.
 
 6.5 Mutant check
 ----------------
@@ -589,6 +721,17 @@ blocking lookups (bank 0)     before the clear. The design blocks lookups only s
   the bound of 6.
 * The order of the two banks' AXI4 bursts is free in the interface
   specification and is not checked, also after a core reset.
+* The abort tests of ``caches`` rest on timing that the model takes from
+  its 400-cycle rule: the older segment must still replay when the younger
+  one's first fetch leaves, and the slow line must still be outstanding at
+  the rollback. The RTL run shows both (section 4.5), but the interface
+  specification gives no bound on the head load.
+* A tile passes one fill request at a time, so the order check of section
+  4.5 would also pass for an L0 that raised its second miss early. That
+  fault shows instead as a segment running the wrong line.
+* Register record 8 may be refused for one cycle by the rule as built, so
+  the full P1 expectation (no refused cycle at all with a free checker) is
+  not checked.
 
 7. Model tests
 ==============
@@ -601,13 +744,18 @@ check order for loads and stores, the end checks, illegal instructions and
 timeouts. The array tests cover abort of younger segments, discard counting
 with header-like register records, the overflow boundary at 494 and 495 body
 records, a link that would hang, the bounds of an ``AXI_COUNT``, the highest
-L2 latency, and a core reset that drops a replay waiting for its first fill.
+L2 latency, a core reset that drops a replay waiting for its first fill,
+and the order of a line fetched by an aborted segment and one fetched after
+its rollback, accepted behind an older replay of 400 cycles and refused
+behind one of 300. The decoder tests include the five illegal load and
+store encodings.
 Each of these groups has been seen to fail on a copy of the model with one
 deliberate fault (a wrong branch immediate bit, a logical right shift for
 ``sra``, floor division for ``div``, a wrong store or load check order,
 discard without counting, an overflow limit off by one, no check of the
-burst bounds, a latency limit one higher, and a replay that does not wait
-for its first fill).
+burst bounds, a latency limit one higher, a replay that does not wait
+for its first fill, an aborted segment whose first fetch is always
+taken as certain, and a decoder that takes load funct3 110 as ``lw``).
 
 8. Regeneration
 ===============

@@ -43,6 +43,7 @@ module checker_array_tb;
   localparam logic [7:0] OP_AXI_MARK       = 8'h0E;
   localparam logic [7:0] OP_AXI_COUNT      = 8'h0F;
   localparam logic [7:0] OP_AXI_LATENCY    = 8'h10;
+  localparam logic [7:0] OP_AXI_ORDER      = 8'h11;
   localparam logic [7:0] OP_END            = 8'hFF;
 
   // Register offsets and reset values
@@ -738,8 +739,10 @@ module checker_array_tb;
   task automatic send_record(input int idle, input logic [127:0] record, output bit accepted);
     bit finishing;
     bit fire;
+    int refused;
     finishing = (registers_due > 0);
     accepted  = 1'b0;
+    refused   = 0;
 
     for (int count = 0; count < idle; count++) begin
       if (!finishing && rollback_pending()) begin
@@ -770,6 +773,15 @@ module checker_array_tb;
         latency_pending   = 1'b1;
         marked_cycle      = cycle;
         rollbacks_at_mark = rollbacks_seen;
+      end
+      // Ready is held while two or more register records are due, and the
+      // last one waits at most one cycle
+      if (!fire) begin
+        refused = refused + 1;
+        if (finishing && registers_due >= 2 && refused == 1)
+          fail($sformatf("register record %0d refused", 9 - registers_due));
+        if (finishing && registers_due == 1 && refused == 2)
+          fail("last register record refused for two cycles");
       end
       @(negedge clk);
     end while (!fire);
@@ -1116,6 +1128,27 @@ module checker_array_tb;
     finish_run();
   endtask
 
+  // The bursts since the mark must be the first line, then the second, and
+  // the second address may only be accepted after the first line's last beat
+  task automatic check_axi_order(input logic [31:0] first, input logic [31:0] second);
+    int bursts;
+    bursts = l2_bursts - bursts_at_mark;
+    if (bursts != 2 || bursts_at_mark + 2 > u_l2.LOG_DEPTH) begin
+      fail($sformatf("%0d AXI4 bursts since the mark, expected lines %h then %h", bursts, first, second));
+      return;
+    end
+    if (u_l2.log_addr[bursts_at_mark] !== first || u_l2.log_addr[bursts_at_mark + 1] !== second) begin
+      fail($sformatf("AXI4 bursts for %h then %h, expected %h then %h", u_l2.log_addr[bursts_at_mark],
+                     u_l2.log_addr[bursts_at_mark + 1], first, second));
+      return;
+    end
+    $display("BENCH line %h accepted at cycle %0d, last beat at %0d; line %h accepted at cycle %0d", first,
+             u_l2.log_accept[bursts_at_mark], u_l2.log_last[bursts_at_mark], second,
+             u_l2.log_accept[bursts_at_mark + 1]);
+    if (u_l2.log_last[bursts_at_mark] < 0 || u_l2.log_accept[bursts_at_mark + 1] <= u_l2.log_last[bursts_at_mark])
+      fail($sformatf("line %h requested before the last beat of line %h", second, first));
+  endtask
+
   task automatic run_stream();
     entry_index = 0;
     forever begin
@@ -1192,6 +1225,7 @@ module checker_array_tb;
           axi_latency_min = int'(record[31:0]);
           axi_latency_max = int'(record[63:32]);
         end
+        OP_AXI_ORDER: check_axi_order(record[31:0], record[63:32]);
         OP_RATE_STOP: begin
           rate_active  = 1'b0;
           rate_windows = rate_windows + 1;

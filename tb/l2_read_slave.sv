@@ -74,6 +74,15 @@ module l2_read_slave (
   int          beat        [QUEUE_DEPTH];
   int          queued;
   int          outstanding [2];
+  int          number      [QUEUE_DEPTH];
+
+  // Every burst in order of acceptance, for the order checks. The cycles
+  // are those of the address handshake and of the last beat (-1 until then).
+  localparam int LOG_DEPTH = 8192;
+
+  logic [31:0] log_addr   [LOG_DEPTH];
+  int          log_accept [LOG_DEPTH];
+  int          log_last   [LOG_DEPTH];
 
   bit          reset_seen;
   bit          ar_fire;
@@ -119,6 +128,7 @@ module l2_read_slave (
       burst_id[slot]    = 1'b0;
       ready_cycle[slot] = 0;
       beat[slot]        = 0;
+      number[slot]      = 0;
     end
   end
 
@@ -182,8 +192,11 @@ module l2_read_slave (
       // Beat accepted at the last edge
       if (r_fire) begin
         beat[beat_slot] = beat[beat_slot] + 1;
-        if (beat[beat_slot] == 4)
+        if (beat[beat_slot] == 4) begin
+          if (number[beat_slot] < LOG_DEPTH)
+            log_last[number[beat_slot]] = cycle;
           remove_burst(beat_slot);
+        end
         beat_held = 1'b0;
       end
 
@@ -225,6 +238,12 @@ module l2_read_slave (
     burst_id[queued]       = arid_last;
     beat[queued]           = 0;
     ready_cycle[queued]    = cycle + latency_min + random_below(latency_max - latency_min + 1);
+    number[queued]         = bursts;
+    if (bursts < LOG_DEPTH) begin
+      log_addr[bursts]   = {araddr_last[31:6], 6'd0};
+      log_accept[bursts] = cycle;
+      log_last[bursts]   = -1;
+    end
     queued                 = queued + 1;
     outstanding[arid_last] = outstanding[arid_last] + 1;
     bursts                 = bursts + 1;
@@ -237,6 +256,7 @@ module l2_read_slave (
       burst_id[next]    = burst_id[next + 1];
       ready_cycle[next] = ready_cycle[next + 1];
       beat[next]        = beat[next + 1];
+      number[next]      = number[next + 1];
     end
     queued = queued - 1;
   endtask

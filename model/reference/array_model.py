@@ -9,7 +9,7 @@ from records import (
     WATCHDOG_RESET, REG_ENABLE, REG_WATCHDOG, REG_INVALIDATE, OP_SEND, OP_CORE_RESET, OP_LITE_RESET,
     OP_LITE_WRITE, OP_LITE_READ, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT,
     OP_MARK_LATENCY, OP_PERF_CHECK, OP_L2_WRITE, OP_RATE_START, OP_RATE_STOP,
-    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_AXI_ORDER, OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
     header_pc, registers_from_records, retire_word,
 )
 
@@ -75,6 +75,8 @@ class Segment:
         self.other_entries_since_close = 0
         self.wait_cycles_since_close = 0
         self.first_line_cold = False
+        self.checker = None
+        self.epoch = 0
 
 
 class Checkpoint:
@@ -130,6 +132,12 @@ class ArrayModel:
         # Lines fetched since the last invalidate, and since the AXI4 mark
         self.cached_lines = set()
         self.marked_lines = None
+        self.cached_at_mark = set()
+        self.window_unknown = False
+
+        # Failing segment of the rollback now due, and rollbacks passed
+        self.failing = None
+        self.epoch = 0
 
         # Counters seen over AXI4-Lite count from the last core reset
         self.reset_index = 0
@@ -201,13 +209,26 @@ class ArrayModel:
         if checkpoint.opens:
             regs = registers_from_records(checkpoint.registers)
             self.filling = Segment(self.next_identifier, header_pc(checkpoint.header), regs)
+            self.filling.epoch = self.epoch
+            self.filling.checker = self.first_allocations(self.next_identifier)
             self.next_identifier = (self.next_identifier + 1) & SEGMENT_ID_MASK
         if self.mark_pending:
             self.check_latency_segment(checkpoint)
 
+    def first_allocations(self, identifier):
+        """Checker of the first two segments after a start header. Every
+        checker is free then, so they take the lowest and the second lowest
+        enabled checker. Later allocations depend on replay times."""
+        enabled = [checker for checker in range(16) if self.enable >> checker & 1]
+        if identifier < 2 and len(enabled) > identifier:
+            return enabled[identifier]
+        return None
+
     def close(self, segment, overflow):
         self.stats.segments_closed += 1
         if self.doomed:
+            if not overflow:
+                self.close_aborted(segment)
             return
         if overflow:
             cause = CAUSE_OVERFLOW
@@ -228,14 +249,69 @@ class ArrayModel:
             self.stats.fill_cycles += len(segment.result.lines) * self.axi_latency_max
             if segment.result.executed:
                 segment.first_line_cold = (segment.head_pc >> 6) not in self.cached_lines
+            self.mark_fetches(segment, segment.result.lines, segment.result.lines, False)
             self.cached_lines |= segment.result.lines
-            if self.marked_lines is not None:
-                self.marked_lines |= segment.result.lines
         segment.event = Event(segment, cause != 0, cause)
         self.events.append(segment.event)
         self.pending.append(segment)
         if cause:
             self.doomed = True
+            self.failing = segment
+
+    def close_aborted(self, segment):
+        """A segment closed behind a failing one starts and is aborted by
+        its rollback. It fetches its first line for certain only if the
+        failing segment replays for at least DROP_MINIMUM_CYCLES after the
+        abortee's close, with at most DROP_RECORD_WINDOW records and no
+        other entry between the two closes. Any line of its replay may be
+        fetched."""
+        try:
+            result = replay(segment.head_pc, segment.head_regs, segment.body, header_count(segment.tail_header),
+                            header_pc(segment.tail_header), segment.tail_regs, self.fetch, end_checks=False)
+        except Ambiguous:
+            if self.marked_lines is not None:
+                self.window_unknown = True
+            return
+        failing = self.failing
+        certain = set()
+        if result.lines and failing is not None and failing.result is not None:
+            slow = self.least_replay(failing) >= DROP_MINIMUM_CYCLES + failing.wait_cycles_since_close
+            if slow and failing.records_since_close <= DROP_RECORD_WINDOW and not failing.other_entries_since_close:
+                certain = {segment.head_pc >> 6}
+        self.mark_fetches(segment, certain, result.lines, True)
+        self.cached_lines |= result.lines
+
+    def mark_fetches(self, segment, certain, possible, aborted):
+        if self.marked_lines is None:
+            return
+        for line in possible:
+            self.marked_lines.setdefault(line, []).append((segment, line in certain, aborted))
+
+    def surely_cached(self, line):
+        """A line fetched since the last invalidate stays in the shared
+        cache while no other line of its set has been fetched since then."""
+        return line in self.cached_at_mark and all(
+            other == line or (other & 127) != (line & 127) for other in self.cached_lines)
+
+    def marked_bursts(self):
+        """Lines that surely and that possibly make a burst since the mark."""
+        if self.marked_lines is None:
+            raise StimulusError("AXI4 count with no mark")
+        if self.window_unknown:
+            raise StimulusError("an aborted segment since the mark has no known fetches")
+        if not self.all_retired():
+            raise StimulusError("AXI4 count while a segment may still fetch")
+        certain = set()
+        possible = set()
+        for line, fetchers in self.marked_lines.items():
+            if line in self.cached_at_mark:
+                if not self.surely_cached(line):
+                    possible.add(line)
+            elif any(sure for _, sure, _ in fetchers):
+                certain.add(line)
+            else:
+                possible.add(line)
+        return certain, possible
 
     # ------------------------------------------------------------------------
     # Entries
@@ -321,9 +397,13 @@ class ArrayModel:
         elif op == OP_RATE_STOP:
             self.rate_open = False
         elif op == OP_AXI_MARK:
-            self.marked_lines = set()
+            self.marked_lines = {}
+            self.window_unknown = False
+            self.cached_at_mark = set(self.cached_lines)
         elif op == OP_AXI_COUNT:
             self.axi_count(entry.data)
+        elif op == OP_AXI_ORDER:
+            self.axi_order(entry.data)
         elif op == OP_AXI_LATENCY:
             self.axi_latency(entry.data)
         elif op == OP_END:
@@ -340,6 +420,8 @@ class ArrayModel:
     def rollback_point(self):
         if not self.doomed:
             raise StimulusError("rollback point with no rollback due")
+        self.epoch += 1
+        self.failing = None
         if self.registers_due:
             raise StimulusError("rollback point inside a checkpoint")
         rollback = self.events[-1]
@@ -369,6 +451,7 @@ class ArrayModel:
         self.checkpoint = None
         self.dirty_lines = set()
         self.cached_lines = set()
+        self.cached_at_mark = set()
         self.reset_index = len(self.events)
 
     def least_replay(self, segment):
@@ -391,6 +474,7 @@ class ArrayModel:
             if value & 1:
                 self.dirty_lines = set()
                 self.cached_lines = set()
+                self.cached_at_mark = set()
 
     def lite_read(self, entry):
         self.stats.lite_operations += 1
@@ -447,13 +531,30 @@ class ArrayModel:
     def axi_count(self, data):
         least = data & MASK32
         most = (data >> 32) & MASK32
-        if self.marked_lines is None:
-            raise StimulusError("AXI4 count with no mark")
-        if not self.all_retired():
-            raise StimulusError("AXI4 count while a segment may still fetch")
-        if not least <= len(self.marked_lines) <= most:
-            raise StimulusError("segments since the mark fetch %d lines, outside %d to %d"
-                                % (len(self.marked_lines), least, most))
+        certain, possible = self.marked_bursts()
+        if not least <= len(certain) or len(certain | possible) > most:
+            raise StimulusError("segments since the mark fetch %d to %d lines, outside %d to %d"
+                                % (len(certain), len(certain | possible), least, most))
+        self.marked_lines = None
+
+    def axi_order(self, data):
+        """The bursts since the mark are one for the first line, fetched by
+        an aborted segment, and then one for the second, fetched first by a
+        later segment on the same checker, which must wait for the whole
+        first line (interface specification, section 9.7)."""
+        first = (data & MASK32) >> 6
+        second = ((data >> 32) & MASK32) >> 6
+        certain, possible = self.marked_bursts()
+        if possible or certain != {first, second} or first == second:
+            raise StimulusError("AXI4 order over lines %s and %s, not exactly the two named"
+                                % (sorted(certain), sorted(possible)))
+        aborted = [segment for segment, sure, was_aborted in self.marked_lines[first] if sure and was_aborted]
+        if not aborted or aborted[0].checker is None:
+            raise StimulusError("first line of an AXI4 order not surely fetched by an aborted segment")
+        owner = aborted[0]
+        later = [segment for segment, _, _ in self.marked_lines[second]]
+        if any(segment.epoch <= owner.epoch for segment in later) or later[0].checker != owner.checker:
+            raise StimulusError("second line of an AXI4 order not fetched first on the aborted checker")
         self.marked_lines = None
 
     def axi_latency(self, data):

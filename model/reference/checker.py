@@ -79,9 +79,11 @@ class LogReader:
             raise Mismatch(CAUSE_STORE_DATA)
 
 
-def replay(head_pc, head_regs, body, tail_count, tail_pc, tail_regs, fetch, watchdog=SAFE_WATCHDOG):
+def replay(head_pc, head_regs, body, tail_count, tail_pc, tail_regs, fetch, watchdog=SAFE_WATCHDOG,
+           end_checks=True):
     """Replay one closed segment and return its ReplayResult. fetch(address)
-    reads the instruction word from the L2 image."""
+    reads the instruction word from the L2 image. Without end_checks the
+    replay stops after its instructions and reports no end-of-segment cause."""
     regs = list(head_regs)
     regs[0] = 0
     pc = head_pc
@@ -119,6 +121,9 @@ def replay(head_pc, head_regs, body, tail_count, tail_pc, tail_regs, fetch, watc
         except Mismatch as mismatch:
             return stop(mismatch.cause)
         executed += 1
+
+    if not end_checks:
+        return stop(0)
 
     # The order of the end-of-segment checks is not specified
     failures = []

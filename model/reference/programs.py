@@ -376,6 +376,103 @@ def way_chain():
     return assemble("\n".join(text), addresses[0])
 
 
+# Illegal load and store encodings. The L2 holds each marked word with the
+# funct3 of ILLEGAL_FORMS, while the main core executes the legal word
+# assembled here, so the record of the access matches the illegal word's
+# address and the size in its low funct3 bits.
+ILLEGAL_BASE = 0x7800
+ILLEGAL_DATA = 0x000A0000
+ILLEGAL_FORMS = (
+    ("load funct3 011", "lw    zero, 8(s0)", 0b011),
+    ("load funct3 110", "lw    t2, 8(s0)", 0b110),
+    ("load funct3 111", "lw    zero, 8(s0)", 0b111),
+    ("store funct3 011", "sw    t1, 8(s0)", 0b011),
+    ("store funct3 100", "sb    t1, 8(s0)", 0b100),
+)
+
+
+def illegal_memory():
+    text = []
+    for index, (_, legal, _) in enumerate(ILLEGAL_FORMS):
+        text.append("    .org  0x%x" % (ILLEGAL_BASE + 0x40 * index))
+        text.append("illegal_%d_start:" % index)
+        text.append("    li    s0, 0x%x" % (ILLEGAL_DATA + 0x100 * index))
+        text.append("    lw    t0, 0(s0)")
+        text.append("    addi  t1, t0, 3")
+        text.append("illegal_%d_mark:" % index)
+        text.append("    " + legal.strip())
+        text.append("    sw    t1, 16(s0)")
+        text.append("    add   t3, t1, t0")
+        text.append("    j     illegal_%d_start" % index)
+    return assemble("\n".join(text), ILLEGAL_BASE)
+
+
+def illegal_word(word, funct3):
+    return (word & ~0x7000) | (funct3 << 12)
+
+
+# Divide loop in line PENDING_BASE, a loop at PENDING_X that the main core
+# is moved to, and two loops that a later segment runs instead (PENDING_Y in
+# the other bank, PENDING_Y_INDEX at the L0 index of PENDING_X). No jump
+# leads from the divide loop to PENDING_X, so that no branch target buffer
+# can fetch it ahead.
+PENDING_BASE = 0x7A00
+PENDING_X = 0x7A80
+PENDING_Y = 0x7AC0
+PENDING_Y_INDEX = 0x7E80
+
+
+def pending_fill():
+    return assemble("""
+    .org  0x{base:x}
+pending_start:
+    li    a0, 0x7FFFFFF1
+    li    a2, 7
+    li    s1, {endless}
+pending_loop:
+    div   a3, a0, a2
+    divu  a4, a0, a2
+    rem   a5, a4, a2
+    remu  a6, a3, a2
+    addi  s1, s1, -1
+    bne   s1, zero, pending_loop
+    .org  0x{x:x}
+pending_x:
+    addi  a1, a1, 5
+    j     pending_x
+    .org  0x{y:x}
+pending_y:
+    addi  a0, a0, 1
+    j     pending_y
+    .org  0x{y_index:x}
+pending_y_index:
+    addi  a2, a2, 9
+    j     pending_y_index
+""".format(base=PENDING_BASE, x=PENDING_X, y=PENDING_Y, y_index=PENDING_Y_INDEX, endless=ENDLESS),
+                    PENDING_BASE)
+
+
+# One jump at the start of each of eight lines, each to the next line, and a
+# loop in the line after them
+LANDING_BASE = 0x5800
+LANDING_LINES = 8
+
+
+def landing():
+    text = []
+    for index in range(LANDING_LINES):
+        text.append("    .org  0x%x" % (LANDING_BASE + 0x40 * index))
+        text.append("landing_%d:" % index)
+        text.append("    jal   zero, landing_%d" % (index + 1))
+    text.append("    .org  0x%x" % (LANDING_BASE + 0x40 * LANDING_LINES))
+    text.append("landing_%d:" % LANDING_LINES)
+    text.append("    j     landing_%d" % LANDING_LINES)
+    text.append("    .org  0x%x" % (LANDING_BASE + 0x40 * (LANDING_LINES + 1)))
+    text.append("landing_restart:")
+    text.append("    j     landing_restart")
+    return assemble("\n".join(text), LANDING_BASE)
+
+
 def load_all(builder, mixed_iterations=ENDLESS, mixed_exit=None):
     """Load every program into the builder's L2 image and return them by
     name."""
@@ -393,6 +490,9 @@ def load_all(builder, mixed_iterations=ENDLESS, mixed_exit=None):
         "jumps": jumps(),
         "operands": operands(),
         "chain": way_chain(),
+        "illegal": illegal_memory(),
+        "pending": pending_fill(),
+        "landing": landing(),
     }
     for program in programs.values():
         builder.load(program)

@@ -17,7 +17,7 @@ from records import (
     CAUSE_STORE_SIZE, CAUSE_UNDERFLOW, CAUSE_LEFTOVER, CAUSE_TAIL_REGISTER,
     CAUSE_TAIL_PC, CAUSE_ILLEGAL, CAUSE_TIMEOUT, OP_SEND,
     OP_ROLLBACK_POINT, OP_END, OP_WAIT, OP_WAIT_RETIRE, OP_CORE_RESET,
-    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_LITE_WRITE, REG_INVALIDATE, body_record, header_record, register_records,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_ORDER, OP_AXI_LATENCY, OP_LITE_WRITE, REG_INVALIDATE, body_record, header_record, register_records,
     record_kind, record_size, record_address, record_data,
 )
 from rv32_asm import assemble
@@ -127,6 +127,14 @@ class ArithmeticTest(unittest.TestCase):
             with self.assertRaises(IllegalInstruction, msg="0x%08x" % word):
                 decode(word)
         self.assertEqual(decode(0x0FF0000F).name, "fence")
+
+    # Loads with funct3 011, 110 and 111 and stores with 011 and 100
+    def test_illegal_memory_encodings(self):
+        for word in (0x00843003, 0x00846383, 0x00847003, 0x00643423, 0x00644423):
+            with self.assertRaises(IllegalInstruction, msg="0x%08x" % word):
+                decode(word)
+        self.assertEqual(decode(0x00842383).name, "lw")
+        self.assertEqual(decode(0x00640423).name, "sb")
 
 
 # ----------------------------------------------------------------------------
@@ -320,6 +328,30 @@ class ArrayTest(unittest.TestCase):
             else:
                 with self.assertRaises(StimulusError):
                     self.events(entries, latency)
+
+    # A younger segment aborted while it waits for its first line, then a
+    # segment on the same checker that fetches another line. The first
+    # fetch is certain only behind an older replay of 400 cycles or more.
+    def test_abort_fetch_order(self):
+        image = self.image()
+        for address in (0x200, 0x300):
+            image[address:address + 4] = assemble("here:\n    j here\n", address).words[address].to_bytes(4, "little")
+        for older, accepted in ((400, True), (300, False)):
+            entries = [Entry(OP_LITE_WRITE, REG_INVALIDATE, 1)]
+            entries += self.checkpoint(True, 0, self.PC) + self.checkpoint(False, 1, self.PC)
+            entries += self.checkpoint(False, 0, self.PC + 4) + [Entry(OP_ROLLBACK_POINT), Entry(OP_AXI_MARK)]
+            entries += self.checkpoint(True, 0, self.PC) + self.checkpoint(False, older, 0x200)
+            entries += self.checkpoint(False, 1, 0x200) + [Entry(OP_ROLLBACK_POINT)]
+            entries += self.checkpoint(True, 0, 0x300) + self.checkpoint(False, 0, 0x300)
+            entries += self.checkpoint(False, 1, 0x300)
+            entries += [Entry(OP_WAIT_RETIRE, 5), Entry(OP_AXI_ORDER, 0, (0x300 << 32) | 0x200), Entry(OP_END)]
+            model = ArrayModel(image, 4, 4)
+            if accepted:
+                model.run(entries)
+                self.assertEqual(len(model.events), 5)
+            else:
+                with self.assertRaises(StimulusError):
+                    model.run(entries)
 
 
 if __name__ == "__main__":

@@ -188,6 +188,7 @@ def case_mismatch(builder):
     builder.segment(4, tail={"note": "illegal"})
     builder.segment(9)
     rollback_readback(builder)
+    illegal_memory_phases(builder, programs["illegal"])
 
     builder.restore(resume)
     builder.checkpoint()
@@ -197,6 +198,31 @@ def case_mismatch(builder):
     builder.lite_read(REG_ROLLBACKS, expect="rollbacks")
     builder.lite_read(REG_COMMITS, expect="commits")
     builder.end()
+
+
+def illegal_memory_phases(builder, program):
+    """Each illegal load or store encoding replayed over a record that has
+    its address, kind and the size of its low funct3 bits, in a segment that
+    would otherwise commit."""
+    for index, (name, _, funct3) in enumerate(P.ILLEGAL_FORMS):
+        mark = program.symbols["illegal_%d_mark" % index]
+        legal = builder.l2_word(mark)
+        builder.core_patch[mark] = legal
+        builder.l2[mark:mark + 4] = P.illegal_word(legal, funct3).to_bytes(4, "little")
+        size = funct3 & 3
+
+        def fault(records, size=size):
+            records = list(records)
+            records[0] = edit(records[0], size=size)
+            return records
+
+        start = program.symbols["illegal_%d_start" % index]
+        builder.set_state(start, builder.random_regs())
+        builder.checkpoint()
+        builder.segment((mark - start) // 4 - 1)
+        builder.segment(4, fault=fault, tail={"note": "illegal %s" % name})
+        builder.segment(3)
+        rollback_readback(builder)
 
 
 # ----------------------------------------------------------------------------
@@ -736,7 +762,80 @@ def case_caches(builder):
         builder.segment(20)
     builder.wait_retire()
     builder.lite_read(REG_COMMITS, expect="commits")
+    end_phase(builder, "ends the new code")
+
+    for second in (programs["pending"].symbols["pending_y"], programs["pending"].symbols["pending_y_index"]):
+        abort_with_fill_pending(builder, programs["pending"], second)
+    for delay in range(9):
+        abort_in_head_load(builder, programs["landing"], delay)
     builder.end()
+
+
+# Fill latency that outlasts the older segment's replay
+PENDING_LATENCY = 1100
+
+# Instructions of three passes of the divide loop (12 divides)
+PENDING_COUNT = 22
+
+
+def abort_with_fill_pending(builder, program, second):
+    """A younger segment misses on one line and is aborted while the slow
+    L2 still holds it. Its checker then runs a segment that misses on
+    another line, which must be fetched after the whole first line."""
+    start = program.symbols["pending_start"]
+    regs = builder.random_regs()
+
+    # Older segment's code warm in the shared cache
+    builder.lite_write(REG_INVALIDATE, 1)
+    builder.set_state(start, regs)
+    builder.checkpoint()
+    builder.segment(PENDING_COUNT)
+    end_phase(builder, "ends the warm-up")
+
+    builder.axi_latency(PENDING_LATENCY, PENDING_LATENCY)
+    builder.axi_mark()
+    builder.set_state(start, regs)
+    builder.checkpoint()
+    builder.send_body(builder.run(PENDING_COUNT))
+    first = program.symbols["pending_x"]
+    builder.checkpoint(pc=first, note="older fails after the younger's miss")
+    builder.core.pc = first
+    builder.segment(20, tail={"note": "aborted with its fill outstanding"})
+    rollback_readback(builder)
+
+    builder.axi_latency(4, 4)
+    builder.set_state(second, builder.random_regs())
+    builder.checkpoint()
+    builder.checkpoint(note="zero instructions, so the next segment takes the aborted checker")
+    builder.segment(20, tail={"note": "misses on the second line"})
+    builder.wait_retire()
+    builder.axi_order(first, second)
+    end_phase(builder, "ends the pending fill")
+
+
+def abort_in_head_load(builder, program, delay):
+    """Seven younger segments, one line each, close 9 cycles apart behind a
+    zero-instruction failure, so that its rollback finds them at different
+    points of their head load. After the rollback every checker is started
+    again, and only the restart line may be fetched."""
+    builder.lite_write(REG_INVALIDATE, 1)
+    builder.set_state(program.symbols["landing_0"], builder.random_regs())
+    builder.checkpoint()
+    builder.checkpoint(count=0, pc=builder.core.pc + 4, note="fails, head loads behind it %d cycles later" % delay)
+    builder.segment(1, tail={"gap": [delay] + [0] * 8})
+    for _ in range(6):
+        builder.segment(1)
+    rollback_readback(builder)
+
+    builder.wait(300)
+    builder.axi_mark()
+    builder.set_state(program.symbols["landing_restart"], builder.random_regs())
+    builder.checkpoint()
+    for _ in range(10):
+        builder.segment(100)
+    builder.wait_retire()
+    builder.axi_count(1, 1)
+    end_phase(builder, "ends the head load aborts")
 
 
 # ----------------------------------------------------------------------------
