@@ -7,7 +7,7 @@ SYNTH_EXE      ?= gatesyn
 LAYOUT_EXE     ?= /usr/local/bin/laypnr
 PICTURE_EXE    ?= openroad
 SYNTH_THREADS  ?= 6
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS ?= 8
 SYNTH_EFFORT   ?= medium
 
 # ----------------------------------------------------------------------------
@@ -56,15 +56,16 @@ endef
 # OpenROAD scripts, run in the layout tool with the level's variables.
 define layout_script
 	cd build/$(1) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
-	  MACROS="$(MACROS_$(1))" SLOW_VIEWS="$(SLOW_VIEWS_$(1))" $(3) \
+	  MACROS="$(MACROS_$(1))" PARTITIONS="$(PARTITIONS_$(1))" $(3) \
 	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
 	  $(PROJECT_DIR)/$(2) > $(notdir $(basename $(2))).log 2>&1 \
 	  || { tail -20 $(notdir $(basename $(2))).log; exit 1; }
 endef
 
-# The layout tool draws no picture, so the placed DEF goes to OpenROAD.
+# $(call picture,LEVEL,NAME): the layout tool draws no picture, so the
+# stage's DEF goes to OpenROAD.
 define picture
-	cd build/$(1) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) VIEW_LEFS="$(VIEW_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
+	cd build/$(1) && LEVEL=$(1) NAME=$(2) PROJECT_DIR=$(PROJECT_DIR) VIEW_LEFS="$(VIEW_LEFS_$(1))" QT_QPA_PLATFORM=offscreen \
 	  $(PICTURE_EXE) -exit -no_init -threads 2 \
 	  $(PROJECT_DIR)/flow/common/picture.tcl > picture.log 2>&1 \
 	  || { tail -20 picture.log; exit 1; }
