@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : synthesis, floorplan and placement of every level
+# Makefile : every level from synthesis to GDS and hand-off views
 # ============================================================================
 
 PROJECT_DIR := $(abspath .)
@@ -8,6 +8,7 @@ PYTHON      ?= python3
 
 PARTITIONS  := checker_tile shared_icache
 LEVELS      := $(PARTITIONS) checker_array
+STAGES      := synth floorplan place cts grt route final gds
 
 include tools/tools.mk
 
@@ -23,76 +24,166 @@ MACROS_checker_array     :=
 BLACKBOXES_checker_tile  :=
 BLACKBOXES_shared_icache :=
 BLACKBOXES_checker_array := $(PARTITIONS)
-SLOW_VIEWS_checker_array := $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/$(level)/views/$(level)_slow.lib)
+PARTITIONS_checker_array := $(PARTITIONS)
 VIEW_LEFS_checker_array  := $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/$(level)/views/$(level).lef)
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+flow_output  = $(call flow_results,$(1))/$(2)
 
-.PHONY: all synth floorplan place abstract early model
-.PHONY: $(foreach step,synth floorplan place cts route gds abstract early,$(addprefix $(step)-,$(LEVELS)))
+include tools/equiv/equiv.mk
 
-all: place
+.PHONY: all ci check model
+.PHONY: $(STAGES) views early
+.PHONY: $(foreach stage,$(STAGES) views early check,$(addprefix $(stage)-,$(LEVELS)))
 
-synth:     $(addprefix synth-,$(LEVELS))
-floorplan: $(addprefix floorplan-,$(LEVELS))
-place:     $(addprefix place-,$(LEVELS))
-abstract:  $(addprefix abstract-,$(PARTITIONS))
-early:     $(addprefix early-,$(LEVELS))
+all: gds views
+
+$(foreach stage,$(STAGES),$(eval $(stage): $(addprefix $(stage)-,$(LEVELS))))
+views: $(addprefix views-,$(PARTITIONS))
+early: $(addprefix early-,$(LEVELS))
+
+# The continuous-integration run: every level through detailed routing,
+# then the checks of the routed database, and the early sign-off of every
+# placed level.
+ci: $(addprefix check-,$(LEVELS))
+
+# The test command. The sign-off command's function checks run beside the
+# layout, which they do not need.
+check: check-model
+	@mkdir -p build
+	$(MAKE) --no-print-directory check-function > build/check-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory check-layout; layout=$$?; \
+	wait $$function; function_status=$$?; \
+	cat build/check-function.log; \
+	echo "layout checks: exit $$layout, function checks: exit $$function_status"; \
+	test $$layout -eq 0 && test $$function_status -eq 0
+
+check-model:
+	$(PYTHON) -m unittest discover -s model/reference
+	$(PYTHON) tests/cases/make_cases.py --check
+
+check-function:
+	signoff run signoff/checker_array.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+check-layout: ci early floorplan-check gds
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
+
+floorplan-check: $(addprefix floorplan-check-,$(LEVELS))
+
+floorplan-check-%: place-%
+	$(PYTHON) scripts/check_floorplan.py $* build/$*/$*_placed.def
 
 model:
 	$(MAKE) -C model/murphi
 
 # ----------------------------------------------------------------------------
-# Synthesis
+# Stages
 # ----------------------------------------------------------------------------
 
-.SECONDEXPANSION:
-build/%/synth/netlist.v: designs/%.json constraints/%_func.sdc tools/synth.tcl $$(call design_files,$$*)
-	$(call synthesize,$*)
-	$(PYTHON) flow/vt_share.py build/$*/synth/$*.v
-	cp -p build/$*/synth/$*.v $@
+# A stage runs again only when the digest of its inputs has changed: the
+# stage before it, the files named here, and the flow settings that the
+# stage reads, with every file that a setting names taken by its content.
+# $(call stage_rule,LEVEL,STAGE,STAGE BEFORE,INPUT FILES,OUTPUT)
+define stage_rule
+$(2)-$(1): $(if $(3),$(3)-$(1))
+	@mkdir -p build/$(1)
+	$(if $(filter synth,$(2)),,@$(call layout,$(1),vars) > build/$(1)/vars.log 2>&1)
+	@$(PYTHON) flow/stage.py check $(1) $(2) $(if $(4),--files $(4)) --output $(5) \
+	  || $(MAKE) --no-print-directory build-$(2)-$(1)
+endef
 
-$(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth/netlist.v))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),synth,,constraints/$(level)_func.sdc tools/synth.tcl $(call design_files,$(level)),build/$(level)/synth/netlist.v)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),floorplan,synth,build/$(level)/synth/netlist.v constraints/$(level)_func.sdc,$(call flow_output,$(level),2_floorplan.odb))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,floorplan,,$(call flow_output,$(level),3_place.odb))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,place,,$(call flow_output,$(level),4_cts.odb))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),grt,cts,,$(call flow_output,$(level),5_1_grt.odb))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),route,grt,,$(call flow_output,$(level),5_2_route.odb))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),final,route,,$(call flow_output,$(level),6_final.odb))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),gds,final,,$(call flow_output,$(level),6_final.gds))))
+$(foreach level,$(PARTITIONS),$(eval $(call stage_rule,$(level),views,gds,,build/$(level)/views/$(level).lef)))
+
+# The top is floorplanned on the routed partitions' views.
+floorplan-checker_array: $(addprefix views-,$(PARTITIONS))
 
 # ----------------------------------------------------------------------------
-# Layout
+# Stage commands
 # ----------------------------------------------------------------------------
 
-# A new netlist restarts the level's layout from the floorplan.
-define level_rules
-$(call flow_results,$(1))/1_2_yosys.v: build/$(1)/synth/netlist.v constraints/$(1)_func.sdc
-	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/reports build/$(1)/objects
+define stage_commands
+build-synth-$(1):
+	$(call synthesize,$(1))
+	$(PYTHON) flow/vt_share.py build/$(1)/synth/$(1).v
+	cp -p build/$(1)/synth/$(1).v build/$(1)/synth/netlist.v
+	$(PYTHON) flow/stage.py record $(1) synth
+
+# The netlist and SDC come in as the flow's own synthesis results.
+build-floorplan-$(1):
 	mkdir -p $(call flow_results,$(1))
-	cp -p build/$(1)/synth/netlist.v $(call flow_results,$(1))/1_2_yosys.v
-	cp -p constraints/$(1)_func.sdc $(call flow_results,$(1))/1_2_yosys.sdc
+	cp -p build/$(1)/synth/netlist.v $(call flow_output,$(1),1_2_yosys.v)
+	cp -p constraints/$(1)_func.sdc $(call flow_output,$(1),1_2_yosys.sdc)
+	$(call layout,$(1),do-1_synth do-floorplan)
+	$(PYTHON) flow/stage.py record $(1) floorplan
 
-floorplan-$(1): $(call flow_results,$(1))/1_2_yosys.v
-	$(call layout,$(1),floorplan)
-
-# Placement ends with the flow's timing repair of the placed design.
-place-$(1): $(call flow_results,$(1))/1_2_yosys.v
-	$(call layout,$(1),place place_repair_timing)
-	$(call layout_script,$(1),flow/common/export.tcl,STAGE=3_6_place_repair_timing)
+# Placement ends with the flow's timing repair of the placed design. Its
+# database becomes 3_place, which the clock tree starts from.
+build-place-$(1):
+	$(call layout,$(1),do-place do-3_6_place_repair_timing)
+	cp -p $(call flow_output,$(1),3_6_place_repair_timing.odb) $(call flow_output,$(1),3_place.odb)
+	$(call layout_script,$(1),flow/common/export.tcl,STAGE=3_place NAME=placed)
 	$(PYTHON) flow/vt_share.py build/$(1)/$(1)_placed.def
-	$(call picture,$(1))
+	$(call picture,$(1),placed)
+	$(PYTHON) flow/stage.py record $(1) place
 
-cts-$(1) route-$(1) gds-$(1): $(call flow_results,$(1))/1_2_yosys.v
-	$(call layout,$(1),$$(patsubst %-$(1),%,$$@))
+build-cts-$(1):
+	$(call layout,$(1),do-cts)
+	$(call layout_script,$(1),flow/common/clock_report.tcl,STAGE=4_cts CORNER=slow)
+	$(call layout_script,$(1),flow/common/clock_report.tcl,STAGE=4_cts CORNER=fast)
+	$(PYTHON) flow/stage.py record $(1) cts
+
+build-grt-$(1):
+	$(call layout,$(1),do-5_1_grt)
+	$(PYTHON) flow/stage.py record $(1) grt
+
+build-route-$(1):
+	$(call layout,$(1),do-5_2_route)
+	$(PYTHON) flow/stage.py record $(1) route
+
+# Fill cells, the flow's final report, the sign-off DEF and the clocks as
+# routed and extracted.
+build-final-$(1):
+	$(call layout,$(1),do-5_3_fillcell do-5_route do-5_route.sdc do-finish)
+	$(call layout_script,$(1),flow/common/export.tcl,STAGE=6_final NAME=final)
+	$(call layout_script,$(1),flow/common/clock_report.tcl,STAGE=6_final CORNER=slow)
+	$(call layout_script,$(1),flow/common/clock_report.tcl,STAGE=6_final CORNER=fast)
+	$(call picture,$(1),final)
+	$(PYTHON) flow/stage.py record $(1) final
+
+build-gds-$(1):
+	$(call layout,$(1),do-gds)
+	$(PYTHON) flow/stage.py record $(1) gds
+
+# Checks of the routed database that continuous integration relies on.
+check-$(1): route-$(1)
+	$(call layout_script,$(1),flow/common/route_check.tcl,STAGE=5_2_route)
 
 early-$(1):
 	signoff run signoff/$(1).toml --early build/$(1)/$(1)_placed.def
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call stage_commands,$(level))))
 
-# The top places the partitions from their placed abstracts.
-floorplan-checker_array place-checker_array: abstract
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
 
-define abstract_rules
-abstract-$(1): place-$(1)
-	$(call layout_script,$(1),flow/common/abstract.tcl,STAGE=3_6_place_repair_timing CORNER=slow)
-	$(call layout_script,$(1),flow/common/abstract.tcl,STAGE=3_6_place_repair_timing CORNER=typical)
-	$(call layout_script,$(1),flow/common/abstract.tcl,STAGE=3_6_place_repair_timing CORNER=fast)
+# LEF and one timing view per corner from the routed partition, each corner
+# in a session of its own.
+define view_commands
+build-views-$(1):
+	$(call layout_script,$(1),flow/common/abstract.tcl,STAGE=6_final CORNER=slow)
+	$(call layout_script,$(1),flow/common/abstract.tcl,STAGE=6_final CORNER=typical)
+	$(call layout_script,$(1),flow/common/abstract.tcl,STAGE=6_final CORNER=fast)
+	$(PYTHON) flow/stage.py record $(1) views
 endef
 
-$(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
+$(foreach level,$(PARTITIONS),$(eval $(call view_commands,$(level))))

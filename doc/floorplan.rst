@@ -37,13 +37,17 @@ Level           Cells    Registers   Cell area  Macro area  Core        Start ut
 =============== ======== =========== ========== =========== =========== ==========
 checker_tile    76,270   15,920      10,706     12,640      192.78 x    62.1
                                                             194.94
-shared_icache   5,494    1,408       524        11,730      210.06 x    60.0
-                                                            97.20
+shared_icache   5,494    1,408       524        11,730      94.88 x     59.0
+                                                            218.97
 =============== ======== =========== ========== =========== =========== ==========
 
 The tile's cells average 0.140 um2, as the plan assumed, and its count is
 6% over the 72,000 estimate. The cache holds a fifth of the planned cells,
 so its outline is set by its macros and its spine rather than by its logic.
+Inside a partition no signal can cross a macro column, because the SRAMs
+block M1 to M4 and M5 runs north and south. Every net between the logic on
+the two sides of a column runs through a spine of rows beside the columns,
+and the spines are sized for those nets.
 The cores are whole numbers of sites (0.054 um) and rows (0.27 um), with a
 0.54 um margin to the die on each side.
 
@@ -55,11 +59,12 @@ The cores are whole numbers of sites (0.054 um) and rows (0.27 um), with a
 
 Each checker owns a vertical band of 48.2 um, a quarter of the core width.
 Its two 256x128 log macros are stacked on the band's west side, mirrored
-(FN) so that their pins, all on one long edge, face the band's logic. Its
-256x32 L0 macro stands on the band's east side, unmirrored with its pins
-facing west, back to back with the next band's log macros. Between them
-23.1 um of rows hold the checker's pipeline, log reader and log writer.
-Above the L0 macro the band widens to 31.5 um.
+(FN) so that their pins, all on one long edge, face the band's logic, and
+they reach the north edge of the core. Its 256x32 L0 macro stands on the
+band's east side, unmirrored with its pins facing west, back to back with
+the next band's log macros. Between them 23.1 um of rows hold the
+checker's pipeline, log reader and log writer. Above the L0 macro the band
+widens to 31.5 um.
 
 The band widths are given in the following table.
 
@@ -74,13 +79,22 @@ L0 macro            8.36       ``u_l0.u_data``, lowest 42 um only
 3.2 Spine and ports
 -------------------
 
-Every port is on the south edge. A spine of rows 20 um tall runs along that
-edge under all macros, because no signal crosses a macro column inside the
-partition (M1 to M4 are blocked and M5 runs north and south). The spine
-carries the record word and write enables to each band's log macros, the
-fill beats to the L0 macros and the status outputs back to the pins. The
-log macros take 168.5 um above the spine (two macros and a 0.48 um gap),
-which leaves 6.5 um of rows at the north edge.
+Every port is on the south edge, the fill ports in its middle third, so
+that the fill arbiter, whose line goes to all four L0 macros, sits between
+the bands. A spine of rows 24.78 um tall runs along that edge under all
+macros. It carries the record word and write enables to each band's log
+macros, the fill beats to the L0 macros and the status outputs back to the
+pins. The log macros take the remaining 170.16 um: two macros 2.16 um
+apart, because the pins at the top of the lower macro and at the foot of
+the upper one share nets and a 0.48 um gap left the router spacing faults.
+The first floorplan left 6.5 um of rows above them at the north edge. The
+placer spread a checker's register file into that strip, over its
+neighbour's log macros, and its nets overflowed the few horizontal tracks
+there, so the strip was given to the spine.
+
+The global placement target density is 0.70. A high target keeps each
+checker together in its band; at 0.55 the cells spread evenly over every
+band and the spine, and the nets between bands grew fivefold.
 
 3.3 Mirrored copies
 -------------------
@@ -94,19 +108,47 @@ tall (726), so the mirrored copy keeps the order of the supply rails.
 4. Shared cache
 ===============
 
-From the west, the cache core holds an 8 um strip for the fill ports, then
-four bands of 17.1 um. Each band lies between two 256x128 data macros whose
-pins face it: the even way's macro on the west side, mirrored (FN), and the
-odd way's macro on the east side, unmirrored. Bank 0 takes bands 0 and 1
-(ways 0 and 1, then 2 and 3), bank 1 takes bands 2 and 3. The two 64x21 tag
-macros of a band stand back to back at its south end, each with its pins
-toward its way's data macro. Neighbouring bands' data macros stand back to
-back.
+Each bank owns one vertical band, bank 0 west. The band lies between two
+columns of data macros whose pins face it: ways 0 and 1 stacked on its
+west side, mirrored (FN), and ways 2 and 3 stacked on its east side,
+unmirrored. A bank's four ways and its way multiplexer therefore share one
+band, and only the AXI4 data and the fill responses pass between the
+bands. Each way's 64x21 tag macro stands under its column, flush with the
+band and with its pins toward it, the lower way's tag below the upper's.
+The rows beside the tag macros, under the columns, are cut before the taps
+are placed, because a cell there could reach the band only through the
+spine.
 
-The data macros stand on the south edge of the core, so a spine of 13.2 um
-runs along the north edge above them. It carries the AXI4 read data from
-the AXI4 flops at the middle of the north edge to both banks, and the fill
-beats from both banks to the fill ports on the west edge.
+The band widths and heights are given in the following table (um).
+
+=================== ========== ============================================
+Part                Size (um)  Contents
+=================== ========== ============================================
+Band 0              16.0       bank 0 logic, tag compare, way multiplexer
+Band 1              12.0       bank 1 logic, tag compare, way multiplexer
+Tag rows            23.36      two tag macros under each column
+Data macros         170.16     two stacked data macros, 2.16 um apart
+Spine               25.45      AXI4 flops, fill response flops, fill ports
+=================== ========== ============================================
+
+The stacked data macros stand 2.16 um apart, because the pins at the top
+of the lower macro and at the foot of the upper one share nets, and with
+0.48 um between them the router left spacing faults at every column. Band
+0 is the wider because bank 0's responses leave at the fill ports at
+the top of the west edge, so its way data runs the full height of its
+band. The fill, configuration, clock, reset and scan ports stand on the
+west edge beside the spine, on every M4 track, because below the spine the
+data macros close the edge. The AXI4 ports stand on the middle of the
+north edge.
+
+The first cache floorplan was one row of eight data macros, 210 um wide,
+with two ways of a bank in each of two bands. Up to 610 nets crossed a
+data macro column, against a 13.2 um spine, and global routing ended with
+some 50,000 tracks of overflow, so the floorplan was turned into the one
+above. Before detailed placement, every net that has loads in more than
+one band gets a buffer in the spine at the head of each band that its
+driver is not in, so that the global router leads it through the spine
+rather than straight across the columns.
 
 5. Top level
 ============
@@ -114,8 +156,8 @@ beats from both banks to the fill ports on the west edge.
 5.1 Partitions
 --------------
 
-The die is 441.936 x 524.88 um and its core 439.776 x 522.72 um (8144
-sites, 1936 rows), with a margin of 1.08 um. The partitions are placed from
+The die is 441.936 x 646.65 um and its core 439.776 x 644.49 um (8144
+sites, 2387 rows), with a margin of 1.08 um. The partitions are placed from
 the south-west corner of the core as given in the following table (x and y
 of the lower-left corner in um, after the snap to the 0.048 um grid of
 their pins).
@@ -136,8 +178,9 @@ the 12 um limit. The west strip is 40 um wide and holds the link capture
 flops, the dispatcher, the retire unit, the fill fabric and, at its south
 end, the AXI4-Lite registers. The record and status stages of every tile
 lie in the record channel. A strip of 8.4 um above the cache holds the
-AXI4 register slices. East of the cache, a region of about 188 x 106 um is
-left to the top's logic and to routing.
+AXI4 register slices. East of the cache, a region of about 304 x 220 um is
+left empty, to the top's logic and to routing. It is the cost of the tall
+cache, which keeps the cache routable inside its five layers.
 
 5.2 Pins
 --------
@@ -201,4 +244,38 @@ rules' values. The top's share of the IR-drop limit is 2.0%.
 
 The partitions route signals and clocks on M2 to M5, and the top on M2 to
 M7. Partition pins are on M4 (east and west edges) and M5 (north and south
-edges).
+edges). Clocks use M4 and up. For global routing the platform holds back a
+quarter of every layer. Inside a partition M4 and M5 carry no cell pins,
+so their reserve is 10%, with 20% on M3 and 25% on M2. The partitions'
+global routes end with some overflow at the foot of the bands (under 0.2%
+of the demand), which is accepted, and detailed routing must end with no
+violation. Nets between bands that global routing sends through the gap
+between the stacked log macros can come out of detailed routing round the
+columns, hundreds of microns long, so timing is repaired once more on the
+extracted, routed design.
+
+9. Clock trees
+==============
+
+Each level's tree is built from LVT buffers (BUFx12f, BUFx8, BUFx6f and
+BUFx4f) with a skew bound of 30 ps, and the timing repair after it leaves
+the tree alone (no useful skew), because the port registers must stay
+within 5% of the period or 30 ps of their mean arrival. The RVT buffers
+gave the tile a tree of 534 to 543 ps at SS; the LVT ones about 350 ps,
+which the top must match and on which the 5% derates act.
+
+The SRAM clock pins are taken off their nets before the tree is built, so
+that the tree builder does not give them a macro tree of their own. After
+it, each SRAM gets a buffer of its own beside its clock pin, fed from the
+net two cells above the nearest leaf of the same clock (for a checker's
+SRAMs, the tree under its clock gate). The buffer stands in for a leaf, so
+the SRAM is clocked about one tree level ahead of the registers around it.
+That lead serves the SRAM's 55 ps hold check (derated) and costs setup at
+its inputs, whose paths start at a single flop. Delay cells, which the
+platform otherwise bars, are freed for the hold repair after the tree. The
+lead of every SRAM at FF is written by the clock report of each level.
+
+The top's tree is driven from the clock pin at the middle of the west edge
+and balanced against each partition's internal insertion delay, which the
+partition's timing view gives as its clock tree path. The lite clock's
+gate output is a branch of the same tree.

@@ -10,12 +10,16 @@ Runs
 =======
 
 Each run below was made with ``make`` from the state of the RTL at the time
-given by its cell count. Slack is the worst setup slack at SS with the
-derates and uncertainty of the functional SDC and ideal clocks (no tree
-yet), from the placed design with estimated wires. Hold is the worst hold
-slack at SS on the same basis. Routing overflow and DRC counts are empty
-because no run has reached global routing yet. The records named in the
-last column explain the runs that decided something.
+given by its cell count. Up to run 9, slack is the worst setup slack at SS
+with the derates and uncertainty of the functional SDC and ideal clocks,
+from the placed design with estimated wires, and hold is the worst hold
+slack at SS on the same basis. From run 10 on, the clocks are propagated
+through the built tree; slack at the stage ``cts`` or ``grt`` is the flow's
+own figure after the repair behind the tree, and at the stages ``route``
+and ``gds`` it comes from extracted wires (the platform's extraction
+rules), with hold the worse of SS and FF. Overflow is what the global
+router left, in tracks, and DRC the detailed router's violations. The
+records named in the last column explain the runs that decided something.
 
 The runs are listed in the following table.
 
@@ -31,12 +35,54 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 6    checker_array   8,549      repair   +35.7     0.0      +12.6     --       --    175,068     top_standin
 7    shared_icache   5,494      repair   +71.5     0.0      +19.1     --       --    12,880      top_standin
 8    checker_tile    76,270     repair   +29.3     0.0      +20.2     --       --    25,156
+9    checker_array   11,022     repair   +26.8     0.0      +16.9     --       --    175,530     top_real_rtl
+10   checker_tile    76,270     grt      +4.3      0.0      +6.2      3,899    --    --          partition_routing
+11   shared_icache   5,494      grt      +3.3      0.0      --        38,981   --    --          partition_routing
+12   shared_icache   5,494      grt      -490.8    --       --        16,240   --    --          clock_trees
+13   shared_icache   5,494      grt      +41.7     0.0      --        1,145    --    --          partition_routing
+14   checker_tile    77,163     grt      +18.7     0.0      --        2,474    --    --          partition_routing
+15   shared_icache   5,494      route    -285.2    --       +3.8      681      2     --          partition_routing
+16   shared_icache   5,494      gds      +38.3     0.0      +3.5      2,035    0     12,954      clock_trees
+17   shared_icache   5,494      gds      +2.9      0.0      +5.3      1,790    0     12,938      clock_trees
+18   shared_icache   5,494      gds      +26.1     0.0      +6.2      1,948    0     12,940      clock_trees
+19   checker_tile    77,163     gds      -1337.4   -377,344 +5.9      4,288    0     25,624      partition_routing
+20   checker_array   11,022     gds      -13.0     -143.4   -67.3     4        0     177,012     top_routed
+21   shared_icache   5,494      gds      +26.1     0.0      +6.2      1,948    0     12,940      clock_trees
+22   checker_tile    77,163     route    --        --       --        5,186    1,581 --          partition_routing
+23   checker_tile    77,163     route    -1173.4   -334,243 +5.9      4,288    --    --          partition_routing
 ==== =============== ========== ======== ========= ======== ========= ======== ===== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
 flow's timing repair of the placed design. Runs 6 to 8 also swapped every
 flop but the synchronizers for a scan flop after the floorplan and stitched
-the chains after global placement, through the scan hooks. Area is the placed cell and
-macro area, partitions included at the top. Run 6 used scratch stand-ins
-for the dispatcher and the retire unit, which were not written yet, so its
-slack does not describe the top; it tested the top's scripts only.
+the chains after global placement, through the scan hooks. Area is the
+placed cell and macro area, partitions included at the top. Run 6 used
+scratch stand-ins for the dispatcher and the retire unit, which were not
+written yet, so its slack does not describe the top; it tested the top's
+scripts only.
+
+Runs 10 to 15 stopped at global routing or ran into detailed routing with
+the overflow accepted, to read the maps and the router's faults; their
+floorplans were then changed (see the partition routing record). Run 12
+carried the fault of the spine buffers on the SRAM clock net, run 15 the
+slew of one AXI4 data net that global routing had drawn across a column,
+and runs 16 to 18 differ only in how the SRAM clock pins hang on the tree.
+Run 19 is the tile routed without violations, whose extracted timing
+fell apart on nets that detailed routing took round the log columns; the
+partition routing record describes it. Run 21 is the cache again with the
+repair after detailed routing, which found nothing to repair. Run 22 closed
+the passages beside the log columns for routing and was stopped when
+detailed routing stalled. Run 23 repeated run 19 with the repair after
+detailed routing; after 14 rounds it had won 158 ps and was stopped, so
+the tile's routed database, GDS and views are still those of run 19.
+
+The sign-off command's slack and electrical groups were run on run 21.
+Slack passed (36 of 36 items, setup +39.8 ps and hold +9.4 ps, with
+extracted wires and the typical-only SRAM views). Electrical failed on the
+scan enable, which reaches 26 scan flop pins with up to 382 ps of slew at
+SS against the 320 ps limit, because case analysis holds it constant and
+no repair buffers it, and on ``scan_out[0]``, which leaves by a flop with
+no buffer at the port. Run 20 is the top on
+that tile's views, made with the flow's stage steps outside ``make`` while
+the tile was routed again. All slack and hold figures rest on the
+typical-only SRAM views, derated by 10%, and are estimates.

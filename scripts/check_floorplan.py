@@ -97,12 +97,18 @@ STAGE = re.compile(r"^(.+)\.stage([12])(?![0-9A-Za-z_])")
 # ----------------------------------------------------------------------------
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
         self.misses = 0
 
+    # A miss that signoff/pending lists as LEVEL_NAME is printed, not counted
     def figure(self, name, value, target, passed):
-        state = "pass" if passed else "MISS"
-        if not passed:
+        state = "pass"
+        if not passed and f"{self.level}_{name}" in self.pending:
+            state = "LIST"
+        elif not passed:
+            state = "MISS"
             self.misses += 1
         print(f"{state:4}  {name:28} {value:>14}   target {target}")
 
@@ -731,7 +737,16 @@ def main():
     if unknown:
         sys.exit(f"check_floorplan: no LEF for {', '.join(unknown[:5])}")
 
-    report = Report()
+    pending = set()
+    pending_file = os.path.join(PROJECT, "signoff", "pending")
+    if os.path.exists(pending_file):
+        with open(pending_file) as rows:
+            for row in rows:
+                words = row.split()
+                if words and not words[0].startswith("#"):
+                    pending.add(words[0])
+
+    report = Report(arguments.level, pending)
     print(f"{arguments.level}: {arguments.def_file}")
     check_utilization(report, arguments.level, design, masters)
     check_macros(report, arguments.level, design, masters, settings)

@@ -15,15 +15,20 @@ export SLOW_MACRO_LIBS = $(foreach view,$(VIEWS),$(wildcard $(view)/*_slow.lib))
 export FAST_MACRO_LIBS = $(foreach view,$(VIEWS),$(wildcard $(view)/*_fast.lib))
 export ADDITIONAL_LEFS = $(foreach view,$(VIEWS),$(wildcard $(view)/*.lef))
 
+# The partitions' own GDS goes into the top's at the merge.
+export ADDITIONAL_GDS  = $(foreach level,checker_tile shared_icache,\
+                           $(PROJECT_DIR)/build/$(level)/results/asap7/$(level)/base/6_final.gds)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 439.776 x 522.72 um (8144 sites, 1936 rows). Across: the west strip
+# Core 439.776 x 644.49 um (8144 sites, 2387 rows). Across: the west strip
 # of 40 um, two tile columns and a 12 um channel. Up: two tile rows, the
-# record channel, the cache and an 8.4 um strip for the AXI4 slices.
-export DIE_AREA            = 0 0 441.936 524.88
-export CORE_AREA           = 1.08 1.08 440.856 523.80
+# record channel, the cache, the channel below it and an 8.4 um strip for
+# the AXI4 slices.
+export DIE_AREA            = 0 0 441.936 646.65
+export CORE_AREA           = 1.08 1.08 440.856 645.57
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/checker_array/pdn.tcl
@@ -35,6 +40,15 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY       = 0.50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing ends with a few tracks of overflow at the mouths of the
+# channels, which detailed routing clears. The global route is accepted
+# with it, and the routed database is held to zero violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -32,4 +32,16 @@ export MAX_ROUTING_LAYER   = M5
 # Placement
 # ----------------------------------------------------------------------------
 
+# A high target keeps each checker together in its band. At 0.55 the cells
+# spread evenly over every band and the spine, and the nets between bands
+# grew five times over.
 export PLACE_DENSITY       = 0.70
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing ends with a little overflow (under 0.2% of the demand, at
+# the foot of the bands), which detailed routing clears. The global route
+# is accepted with it, and the routed database is held to zero violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

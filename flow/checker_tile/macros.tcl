@@ -17,12 +17,19 @@ set core_w [expr {[$core dx] / double($dbu)}]
 # side, stacked, mirrored (MY) so that their pins face the band's logic. Its
 # L0 macro stands on the east side, unmirrored with its pins facing west,
 # back to back with the next band's log macros. All macros sit on top of the
-# routing spine that runs along the south (port) edge.
-set spine_h  20.0
+# routing spine that runs along the south (port) edge, and the log macros
+# reach the north edge. No signal crosses a log macro column inside the
+# partition, so every net between bands runs in the spine, which takes all
+# the height that the stacked log macros leave.
 set log_w    16.72
 set log_h    84.0
 set l0_w     8.36
-set gap      0.48
+# The pins at the top of the lower log macro and at the foot of the upper
+# one share nets, and 0.48 um between them left the router spacing faults,
+# so the pair stands 8 rows apart.
+set gap      2.16
+set core_h   [expr {[$core dy] / double($dbu)}]
+set spine_h  [expr {$core_h - 2 * $log_h - $gap}]
 
 set checkers {}
 foreach inst [$block getInsts] {
@@ -67,3 +74,4 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     puts "macro $master $name checker $checker at $location $orientation"
 }
+

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl : placed partition's LEF and one corner's timing view
+# abstract.tcl : partition LEF and one corner's timing view
 # ============================================================================
 
 set level    $::env(LEVEL)
@@ -21,18 +21,27 @@ foreach macro $::env(MACROS) {
 }
 read_db $results/$::env(STAGE).odb
 
-# The timing model would count the clock port's driving cell into every
-# arc, so the view is written from a copy of the SDC without that line.
+# The timing model would count the ports' driving cells into every arc, and
+# they name the slow library, so the view is written from a copy of the SDC
+# without those lines.
 set source [open $project/constraints/${level}_func.sdc]
 set text [read $source]
 close $source
 set copy [open $views/${level}_view.sdc w]
-puts $copy [regsub -line -all {^set_driving_cell .*get_ports clk.*$} $text {}]
+puts $copy [regsub -line -all {^set_driving_cell .*$} $text {}]
 close $copy
-read_sdc $views/${level}_view.sdc
 
+if {![string match 3_* $::env(STAGE)]} {
+    set ::clock_tree_built 1
+}
+read_sdc $views/${level}_view.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[string match 6_* $::env(STAGE)]} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+    estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib

@@ -1,9 +1,10 @@
 # ============================================================================
-# picture.tcl : placement picture of one level from its DEF
+# picture.tcl : layout picture of one level from a stage's DEF
 # ============================================================================
 
 set level    $::env(LEVEL)
 set project  $::env(PROJECT_DIR)
+set name     $::env(NAME)
 set platform /opt/orfs/flow/platforms/asap7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -16,11 +17,11 @@ foreach lef [glob -nocomplain $platform/lef/fakeram*.lef] {
 foreach lef $::env(VIEW_LEFS) {
     read_lef $lef
 }
-read_def $project/build/$level/${level}_placed.def
+read_def $project/build/$level/${level}_$name.def
 
 # Cells, macros and pins, without wires or supply straps. The view exists
 # only inside the GUI, which runs this script and closes again.
-set picture $project/build/$level/${level}_placed.png
+set picture $project/build/$level/${level}_$name.png
 gui::show [subst {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Layers/*" visible true

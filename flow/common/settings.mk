@@ -45,6 +45,35 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export OR_SEED                = 7
 
+# The flow's metric reports after each stage are left out; the project's
+# own stage reports take their place.
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The tree's own repair is skipped: the port budgets count from the mean
+# clock arrival at the registers, so the constraints are read again once
+# the tree stands, and only then is timing repaired.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/sram_clock_detach.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
+
+# LVT buffers take the tile's insertion delay from about 540 to 390 ps at
+# SS, which the top must match and on which the 5% derates act.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
+                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+export HOLD_SLACK_MARGIN      = 6
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/common/grt_layers.tcl
+
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

@@ -19,11 +19,16 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 210.06 x 97.2 um (3890 sites, 360 rows) at 60% starting utilization.
-export DIE_AREA            = 0 0 211.14 98.28
-export CORE_AREA           = 0.54 0.54 210.60 97.74
+# Core 94.878 x 218.97 um (1757 sites, 811 rows) at 59.0% starting
+# utilization. The width holds four columns of data macros and two bands
+# of 16.0 and 12.0 um; the height holds two tag macros and two data macros in each
+# column and a spine of 25.4 um above them.
+export DIE_AREA            = 0 0 95.958 220.05
+export CORE_AREA           = 0.54 0.54 95.418 219.51
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/shared_icache/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/shared_icache/pins.tcl
+# The west pins all stand beside the 27 um spine, on every M4 track.
+export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
 export PDN_TCL             = $(FLOW_DIR)/common/partition_pdn.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
@@ -33,3 +38,15 @@ export MAX_ROUTING_LAYER   = M5
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY       = 0.60
+
+# Nets between bands are led through the spine before detailed placement.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/spine_buffers.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing ends with a little overflow (under 0.2% of the demand, at
+# the foot of the bands), which detailed routing clears. The global route
+# is accepted with it, and the routed database is held to zero violations.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -1,5 +1,5 @@
 # ============================================================================
-# macros.tcl : cache macros in pairs facing vertical bands
+# macros.tcl : cache macros in stacked pairs facing one band per bank
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -13,26 +13,38 @@ set core_w [expr {[$core dx] / double($dbu)}]
 # Band geometry
 # ----------------------------------------------------------------------------
 
-# From the west: a strip for the fill ports, then four bands, each between
-# two data macros whose pins face it. Bank 0 takes bands 0 and 1, bank 1
-# bands 2 and 3, and the way pairs (0, 1) and (2, 3) of a bank one band
-# each. The macros stand on the south edge, so the spine for the AXI4 data
-# and the fill responses runs along the north edge above them.
+# One band for each bank, bank 0 west. Each band lies between two columns
+# of data macros whose pins face it, ways 0 and 1 stacked on its west side
+# and ways 2 and 3 on its east side, so that a bank's four ways and its tag
+# macros all face one band. No signal crosses a macro column inside the
+# partition (M1 to M4 are blocked and M5 runs north and south), so only the
+# AXI4 data and the fill responses run between the bands, in the spine
+# above the columns, where the fill ports stand on the west edge.
 set data_w  16.72
+set data_h  84.0
 set tag_w   5.51
-set strip_w 8.0
-set band_w  [expr {($core_w - $strip_w - 8 * $data_w) / 4.0}]
+set tag_h   11.2
+set gap     0.48
+set data_y  [expr {$core_y + 2 * ($tag_h + $gap)}]
 
-set band_pitch [expr {2 * $data_w + $band_w}]
+# The pins at the top of a lower data macro and at the foot of the one
+# above it share nets. With 0.48 um between them the router left spacing
+# faults at every column, so stacked data macros stand 8 rows apart.
+set stack_gap 2.16
+
+# Bank 0's band is the wider: its responses leave at the fill ports at the
+# top of the west edge, so its way data runs the full height of the band.
+set bands_w [expr {$core_w - 4 * $data_w}]
+set band_widths [list [expr {$bands_w * 4.0 / 7.0}] [expr {$bands_w * 3.0 / 7.0}]]
+set band_left [list $core_x [expr {$core_x + 2 * $data_w + [lindex $band_widths 0]}]]
 
 # ----------------------------------------------------------------------------
 # Data and tag macros
 # ----------------------------------------------------------------------------
 
-# Even ways sit west of their band, mirrored (MY) so that their pins face
-# east; odd ways sit east of it, unmirrored with pins facing west. The two
-# tag macros of a band stand back to back at its south end, each with its
-# pins toward its way's data macro.
+# West columns are mirrored (MY) so that their pins face east, east columns
+# stand unmirrored with pins facing west. Each way's tag macro stands under
+# its column, flush with the band, the lower way's below the upper's.
 foreach inst [$block getInsts] {
     set name   [$inst getName]
     set master [[$inst getMaster] getName]
@@ -40,20 +52,77 @@ foreach inst [$block getInsts] {
     if {![regexp {g_bank\\?\[(\d+)\\?\]\..*g_(data|tag)\\?\[(\d+)\\?\]} $name -> bank kind way]} {
         continue
     }
-    set band [expr {2 * $bank + $way / 2}]
-    set odd  [expr {$way % 2}]
-    set left [expr {$core_x + $strip_w + $band * $band_pitch}]
-    set middle [expr {$left + $data_w + $band_w / 2.0}]
+    set left   [lindex $band_left $bank]
+    set band_w [lindex $band_widths $bank]
+    set east   [expr {$way / 2}]
+    set upper [expr {$way % 2}]
+    set orientation [expr {$east ? "R0" : "MY"}]
 
     if {$kind eq "data"} {
-        set x [expr {$odd ? $left + $data_w + $band_w : $left}]
-        set orientation [expr {$odd ? "R0" : "MY"}]
+        set x [expr {$east ? $left + $data_w + $band_w : $left}]
+        set y [expr {$data_y + $upper * ($data_h + $stack_gap)}]
     } else {
-        set x [expr {$odd ? $middle : $middle - $tag_w}]
-        set orientation [expr {$odd ? "MY" : "R0"}]
+        set x [expr {$east ? $left + $data_w + $band_w : $left + $data_w - $tag_w}]
+        set y [expr {$core_y + $upper * ($tag_h + $gap)}]
     }
 
-    place_macro -macro_name $name -location [list $x $core_y] -orientation $orientation
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus LOCKED
-    puts "macro $master $name band $band at [format %.3f $x] $orientation"
+    puts "macro $master $name bank $bank at [format %.3f $x] [format %.3f $y] $orientation"
+}
+
+# ----------------------------------------------------------------------------
+# Pockets under the columns
+# ----------------------------------------------------------------------------
+
+# Beside the tag macros under each column lies a pocket of rows that no
+# horizontal layer leaves, so a cell placed there would be wired through
+# the spine. Their rows are cut before the taps go in.
+set pockets {}
+foreach left $band_left band_w $band_widths {
+    lappend pockets [list $left [expr {$left + $data_w - $tag_w}]]
+    lappend pockets [list [expr {$left + $data_w + $band_w + $tag_w}] [expr {$left + 2 * $data_w + $band_w}]]
+}
+set pocket_top [expr {round($data_y * $dbu)}]
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $pocket_top} {
+        continue
+    }
+    set site  [$row getSite]
+    set width [$site getWidth]
+    set pieces [list [list [$box xMin] [$box xMax]]]
+    foreach pocket $pockets {
+        set p0 [expr {round([lindex $pocket 0] * $dbu)}]
+        set p1 [expr {round([lindex $pocket 1] * $dbu)}]
+        set kept {}
+        foreach piece $pieces {
+            lassign $piece a b
+            if {$p1 <= $a || $p0 >= $b} {
+                lappend kept $piece
+                continue
+            }
+            if {$p0 > $a} {
+                lappend kept [list $a [expr {$a + (($p0 - $a) / $width) * $width}]]
+            }
+            if {$p1 < $b} {
+                lappend kept [list [expr {$b - (($b - $p1) / $width) * $width}] $b]
+            }
+        }
+        set pieces $kept
+    }
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set y      [$box yMin]
+    odb::dbRow_destroy $row
+    set part 0
+    foreach piece $pieces {
+        lassign $piece a b
+        set sites [expr {($b - $a) / $width}]
+        if {$sites > 0} {
+            odb::dbRow_create $block ${name}_$part $site $a $y $orient HORIZONTAL $sites $width
+            incr part
+        }
+    }
 }

@@ -26,5 +26,7 @@ set axi_start [expr {0.3 * $die_w}]
 set axi_end   [expr {0.7 * $die_w}]
 set_io_pin_constraint -region top:$axi_start-$axi_end -pin_names $north
 
-# Fill ports, configuration, clock, reset and scan face the top's west strip.
-set_io_pin_constraint -region left:* -pin_names $west
+# Fill ports, configuration, clock, reset and scan face the top's west strip,
+# beside the spine: below it the west column of data macros closes the edge.
+set die_h [expr {[$die dy] / double($dbu)}]
+set_io_pin_constraint -region left:[expr {$die_h - 25.0}]-$die_h -pin_names $west
