@@ -50,6 +50,9 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 21   shared_icache   5,494      gds      +26.1     0.0      +6.2      1,948    0     12,940      clock_trees
 22   checker_tile    77,163     route    --        --       --        5,186    1,581 --          partition_routing
 23   checker_tile    77,163     route    -1173.4   -334,243 +5.9      4,288    --    --          partition_routing
+24   checker_tile    77,150     gds      -1331.4   --       +5.9      4,288    0     --          clean_rebuild
+25   shared_icache   5,476      gds      +26.9     0.0      +6.2      1,948    0     --          clean_rebuild
+26   checker_array   --         gds      -20.0     --       -58.7     93       0     --          clean_rebuild
 ==== =============== ========== ======== ========= ======== ========= ======== ===== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
