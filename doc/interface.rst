@@ -36,7 +36,7 @@ Port            Dir   Width  Description
 ``lite_phase``  in    1      phase of the AXI4-Lite master clock, on ``clk``
 ``scan_en``     in    1      scan shift enable
 ``scan_in``     in    12     scan chain inputs
-``scan_out``    out   12     scan chain outputs (low in functional mode)
+``scan_out``    out   12     scan chain outputs (no function outside shift)
 =============== ===== ====== ===================================================
 
 2.2 Log link (west edge)

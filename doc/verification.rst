@@ -570,8 +570,7 @@ File                       Checks
                            ``axi_rready`` high from 8 edges after release, lite handshake outputs closed
                            during a lite reset, lite outputs moving only at lite edges, every
                            B or R response matching an accepted request with OKAY, no unknown
-                           value on control outputs (four-state simulators only),
-                           ``scan_out`` low
+                           value on control outputs (four-state simulators only)
 ``l2_read_slave.sv``       ``ARLEN`` 3, ``ARSIZE`` 4, INCR, 64-byte alignment, one burst per
                            ID, ``ARVALID`` and its payload held until ``ARREADY``; seeded
                            latency, ``ARREADY`` and ``RVALID`` gaps from ``config.hex``

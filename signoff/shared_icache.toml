@@ -64,6 +64,21 @@ name = "fakeram7_64x21"
 name = "fakeram7_256x32"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]",
+          "axi_araddr[4]", "axi_araddr[5]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every burst reads one 64-byte line as four 16-byte INCR beats, so the address's low six bits, ARLEN, ARSIZE and ARBURST are fixed by the interface specification"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rresp"]
+reason = "instruction fetch has no error path: the interface specification ignores RRESP"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -279,8 +279,6 @@ module checker_array_tb;
     .unknown_check         (unknown_check),
     .rst_n                 (rst_n),
     .lite_rst_n            (lite_rst_n),
-    .scan_en               (scan_en),
-    .scan_out              (scan_out),
     .log_valid             (log_valid),
     .log_ready             (log_ready),
     .retire_commit         (retire_commit),

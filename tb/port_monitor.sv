@@ -9,11 +9,9 @@ module port_monitor (
   input  bit          phase_check,
   input  bit          unknown_check,
 
-  // Resets and scan
+  // Resets
   input  logic        rst_n,
   input  logic        lite_rst_n,
-  input  logic        scan_en,
-  input  logic [chk_pkg::SCAN_CHAINS-1:0] scan_out,
 
   // Log link and retire
   input  logic        log_valid,
@@ -127,9 +125,6 @@ module port_monitor (
 
     if (rst_n === 1'b1 && core_high_edges > RREADY_EDGES && axi_rready !== 1'b1)
       report("axi_rready low while the core domain is out of reset");
-
-    if (armed && scan_en === 1'b0 && scan_out !== '0)
-      report($sformatf("scan_out %h in functional mode", scan_out));
 
     if (unknown_check) begin
       if ($isunknown({log_ready, retire_commit, retire_rollback, retire_segment}))
