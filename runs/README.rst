@@ -89,3 +89,6 @@ no buffer at the port. Run 20 is the top on
 that tile's views, made with the flow's stage steps outside ``make`` while
 the tile was routed again. All slack and hold figures rest on the
 typical-only SRAM views, derated by 10%, and are estimates.
+
+Run 25's cache was also taken through a whole sign-off run; the record
+``cache_signoff`` gives its result.

@@ -2,9 +2,9 @@
 .. cache_signoff.rst : first whole sign-off run of the cache
 .. ===========================================================================
 
-====================================
+=========================================
 First whole sign-off run of the cache
-====================================
+=========================================
 
 The sign-off command was run whole on the cache partition as rebuilt from
 a clean checkout (run 25). Twenty-one checks passed, among them slack (36
