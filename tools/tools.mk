@@ -41,6 +41,12 @@ endef
 # keeps the flow from synthesizing again.
 flow_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
 
+# The repair's price of speed in area: about 1.6% of area for 1% of the
+# period was the rate at the tile's clock tree stage, where the repair
+# stopped with room to spare. Ends that can still meet are closed too.
+export PNR_AREA_PER_PERIOD = 20
+export PNR_CLOSE_REACHABLE = 1
+
 define layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
