@@ -72,6 +72,7 @@ floorplan-check: $(addprefix floorplan-check-,$(LEVELS))
 
 floorplan-check-%: place-%
 	$(PYTHON) scripts/check_floorplan.py $* build/$*/$*_placed.def
+	$(PYTHON) scripts/spare_share.py $(addprefix --lef ,$(VIEW_LEFS_$*)) build/$*/$*_placed.def
 
 model:
 	$(MAKE) -C model/murphi
@@ -93,7 +94,7 @@ $(2)-$(1): $(if $(3),$(3)-$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),synth,,constraints/$(level)_func.sdc tools/synth.tcl $(call design_files,$(level)),build/$(level)/synth/netlist.v)))
-$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),floorplan,synth,build/$(level)/synth/netlist.v constraints/$(level)_func.sdc,$(call flow_output,$(level),2_floorplan.odb))))
+$(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),floorplan,synth,build/$(level)/synth/netlist.v constraints/$(level)_func.sdc constraints/$(level)_layout.sdc tools/tools.mk,$(call flow_output,$(level),2_floorplan.odb))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),place,floorplan,,$(call flow_output,$(level),3_place.odb))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),cts,place,,$(call flow_output,$(level),4_cts.odb))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rule,$(level),grt,cts,,$(call flow_output,$(level),5_1_grt.odb))))
@@ -116,11 +117,12 @@ build-synth-$(1):
 	cp -p build/$(1)/synth/$(1).v build/$(1)/synth/netlist.v
 	$(PYTHON) flow/stage.py record $(1) synth
 
-# The netlist and SDC come in as the flow's own synthesis results.
+# The netlist and the layout SDC come in as the flow's own synthesis
+# results.
 build-floorplan-$(1):
 	mkdir -p $(call flow_results,$(1))
 	cp -p build/$(1)/synth/netlist.v $(call flow_output,$(1),1_2_yosys.v)
-	cp -p constraints/$(1)_func.sdc $(call flow_output,$(1),1_2_yosys.sdc)
+	cp -p constraints/$(1)_layout.sdc $(call flow_output,$(1),1_2_yosys.sdc)
 	$(call layout,$(1),do-1_synth do-floorplan)
 	$(PYTHON) flow/stage.py record $(1) floorplan
 

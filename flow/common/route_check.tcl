@@ -54,7 +54,9 @@ foreach line [split $sdc_log "\n"] {
 }
 set_propagated_clock [all_clocks]
 
-# Every endpoint is timed, apart from pins that case analysis holds.
+# Every endpoint is timed, apart from pins that case analysis holds. The
+# timer also lists input pins that drive nothing, which start no path, and
+# endpoints that only a set_max_delay bounds (the reset synchronizers).
 with_output_to_variable setup_log {check_setup -verbose -unconstrained_endpoints}
 set listing 0
 foreach line [split $setup_log "\n"] {
@@ -62,11 +64,27 @@ foreach line [split $setup_log "\n"] {
         set listing 1
         continue
     }
-    if {$listing && [regexp {^\s+(\S+)$} $line -> pin]} {
-        if {[catch {get_property [get_pins $pin] is_constant} constant] || !$constant} {
-            lappend failures "unconstrained endpoint: $pin"
+    if {!$listing || ![regexp {^\s+(\S+)$} $line -> pin]} {
+        continue
+    }
+    set bterm [$block findBTerm $pin]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"} {
+        if {[$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0} {
+            puts "route_check: input $pin drives nothing"
+            continue
         }
     }
+    if {$bterm eq "NULL" && ![catch {get_property [get_pins $pin] is_constant} constant] && $constant} {
+        continue
+    }
+    if {$bterm eq "NULL"} {
+        set paths [find_timing_paths -to [get_pins $pin] -path_delay max]
+        if {[llength $paths] > 0 && [string is double -strict [get_property [lindex $paths 0] slack]]} {
+            puts "route_check: $pin bounded by a maximum delay, slack [get_property [lindex $paths 0] slack]"
+            continue
+        }
+    }
+    lappend failures "unconstrained endpoint: $pin"
 }
 
 # ----------------------------------------------------------------------------

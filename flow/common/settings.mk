@@ -12,7 +12,7 @@ export WORK_HOME           = $(PROJECT_DIR)/build/$(DESIGN_NAME)
 # ----------------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
-export SDC_FILE            = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export SDC_FILE            = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_layout.sdc
 export ASAP7_USE_VT        = RVT LVT SLVT
 export CORNER              = WC
 
@@ -57,14 +57,15 @@ export SKIP_REPORT_METRICS    = 1
 # clock arrival at the registers, so the constraints are read again once
 # the tree stands, and only then is timing repaired.
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_func.sdc
+export FUNCTIONAL_SDC         = $(PROJECT_DIR)/constraints/$(DESIGN_NAME)_layout.sdc
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/sram_clock_detach.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_post.tcl
 
-# LVT buffers take the tile's insertion delay from about 540 to 390 ps at
-# SS, which the top must match and on which the 5% derates act.
+# SLVT buffers keep the insertion delay short, which the top must match and
+# on which the 5% derates act. Every top port register loses a tenth of its
+# latency to them, and the lite phase pin has the least room for that.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 30 \
-                                -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+                                -buf_list {BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
 export HOLD_SLACK_MARGIN      = 6
 
 # ----------------------------------------------------------------------------
@@ -72,6 +73,8 @@ export HOLD_SLACK_MARGIN      = 6
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/common/grt_layers.tcl
+export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/common/route_eco.tcl
+export ROUTE_ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 
 
 # ----------------------------------------------------------------------------

@@ -252,6 +252,8 @@ proc scan_output_net {block inst} {
     return $net
 }
 
+set port_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+
 if {[info exists ::env(SCAN_CHAIN_FILE)]} {
     set chain_file $::env(SCAN_CHAIN_FILE)
 } else {
@@ -280,6 +282,25 @@ foreach chain $own_chains {
     } elseif {[$tie_net getName] eq "scan_out\[$chain\]"} {
         # The netlist named the shared tie net after this port.
         $tie_net rename "scan_out_${chain}_tie"
+    }
+
+    # The flow buffers no port that a tie drives, so the chain's last flop
+    # would drive the pin itself.
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$sink eq $port} {
+        set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_${chain}_buffer"]
+        set inner [odb::dbNet_create $block "scan_out_${chain}_inner"]
+        set last_output [[lindex $order end] findITerm QN]
+        $last_output disconnect
+        $last_output connect $inner
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+        lassign [scan_pin_position $port] x y
+        set core [$block getCoreArea]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
     }
 
     set first [[lindex $order 0] getName]

@@ -1,0 +1,69 @@
+# ============================================================================
+# route_eco.tcl : timing repair on the routed, extracted design
+# ============================================================================
+
+# The last hold and setup misses show only with extracted wires: the port
+# budgets move with the routed tree, and detours lengthen some nets. They
+# are repaired here, on the routed database, and only the nets whose pins
+# changed or moved are routed again.
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNCTIONAL_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+
+set eco_setup [worst_slack -max]
+set eco_hold  [worst_slack -min]
+puts [format "route_eco: routed  setup %.1f ps  hold %.1f ps" $eco_setup $eco_hold]
+
+# Each net's pins with their places, to find the nets that the repair
+# touched.
+proc route_eco_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set entry {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend entry "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
+        }
+        dict set pins [$net getName] [lsort $entry]
+    }
+    return $pins
+}
+
+if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0} {
+    set before [route_eco_pins]
+    set nets_before [llength [[ord::get_db_block] getNets]]
+
+    global_route -start_incremental
+    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+    repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_last_gasp -verbose
+    repair_timing -setup -skip_last_gasp -skip_pin_swap -verbose
+    detailed_placement
+    check_placement -verbose
+
+    set after [route_eco_pins]
+    set touched 0
+    dict for {name entry} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $entry} {
+            continue
+        }
+        set net [[ord::get_db_block] findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr touched
+    }
+    puts "route_eco: $touched nets to route again"
+    global_route -end_incremental
+
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+        -or_seed $::env(OR_SEED) -verbose 1
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    puts [format "route_eco: repaired  setup %.1f ps  hold %.1f ps" \
+        [worst_slack -max] [worst_slack -min]]
+}
