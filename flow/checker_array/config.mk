@@ -23,12 +23,12 @@ export ADDITIONAL_GDS  = $(foreach level,checker_tile shared_icache,\
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 439.776 x 644.49 um (8144 sites, 2387 rows). Across: the west strip
+# Core 464.13 x 644.49 um (8595 sites, 2387 rows). Across: the west strip
 # of 40 um, two tile columns and a 12 um channel. Up: two tile rows, the
 # record channel, the cache, the channel below it and an 8.4 um strip for
 # the AXI4 slices.
-export DIE_AREA            = 0 0 441.936 646.65
-export CORE_AREA           = 1.08 1.08 440.856 645.57
+export DIE_AREA            = 0 0 466.29 646.65
+export CORE_AREA           = 1.08 1.08 465.21 645.57
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/checker_array/pdn.tcl

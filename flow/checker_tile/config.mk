@@ -19,9 +19,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 192.78 x 194.94 um (3570 sites, 722 rows) at 62% starting utilization.
-export DIE_AREA            = 0 0 193.86 196.02
-export CORE_AREA           = 0.54 0.54 193.32 195.48
+# Core 204.984 x 194.94 um (3796 sites, 722 rows): 62% starting utilization
+# with the scan flops and spare cells in.
+export DIE_AREA            = 0 0 206.064 196.02
+export CORE_AREA           = 0.54 0.54 205.524 195.48
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/common/partition_pdn.tcl
@@ -36,6 +37,7 @@ export MAX_ROUTING_LAYER   = M5
 # spread evenly over every band and the spine, and the nets between bands
 # grew five times over.
 export PLACE_DENSITY       = 0.70
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/checker_tile/fences.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
