@@ -22,7 +22,8 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 # The netlist is flat, so only the registers and macros carry their
 # checker's name. Every other cell takes the label of the nearest named
 # cell, found breadth first over signal nets of small fanout. A cell as far
-# from two checkers, or next to the shared logic, is left to the spine.
+# from a checker as from the shared logic goes with the checker; one as far
+# from two checkers goes to the spine.
 set max_fanout 24
 set label    [dict create]
 set distance [dict create]
@@ -64,8 +65,9 @@ while {$head < [llength $queue]} {
             set neighbour [$other getInst]
             set other_name [$neighbour getName]
             if {[dict exists $label $other_name]} {
-                if {[dict get $distance $other_name] == $next && [dict get $label $other_name] ne $own} {
-                    dict set label $other_name mixed
+                set other_label [dict get $label $other_name]
+                if {[dict get $distance $other_name] == $next && $other_label ne $own && $own ne "shared"} {
+                    dict set label $other_name [expr {$other_label eq "shared" ? $own : "mixed"}]
                 }
                 continue
             }
@@ -110,6 +112,15 @@ proc fence_box {region x0 y0 x1 y1} {
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
 
+# Everything else is fenced into the spine, so that no cell is left free
+# to land over a macro column, from where legalization may carry it into a
+# neighbour's band.
+set core_y [expr {[$core yMin] / double($dbu)}]
+set region [odb::dbRegion_create $block spine_fence]
+$region setRegionType EXCLUSIVE
+fence_box $region $core_x $core_y [expr {$core_x + $core_w}] [expr {$base - $halo}]
+dict set groups spine [odb::dbGroup_create $region spine_fence]
+
 foreach checker $checkers {
     set left  [expr {$core_x + $checker * $band_w}]
     set west  [expr {$left + $log_w + $halo}]
@@ -129,12 +140,14 @@ foreach checker $checkers {
 set members [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $label $name] || [[$inst getMaster] isBlock]} {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
         continue
     }
-    set checker [dict get $label $name]
+    set checker [expr {[dict exists $label $name] ? [dict get $label $name] : "none"}]
     if {[dict exists $groups $checker]} {
         [dict get $groups $checker] addInst $inst
+    } else {
+        [dict get $groups spine] addInst $inst
     }
     set area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
     dict set members $checker [expr {[dict exists $members $checker] ? [dict get $members $checker] + $area : $area}]
