@@ -2,7 +2,7 @@
 # checker_array.toml : sign-off of the checker array top level
 # ============================================================================
 
-include = "signoff/checker_array.limits.toml"
+include = ["signoff/checker_array.limits.toml", "signoff/checker_array.power.toml"]
 design  = "designs/checker_array.json"
 
 [files]

@@ -26,6 +26,8 @@ export CORE_AREA           = 0.54 0.54 205.524 195.48
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/common/partition_pdn.tcl
+# M5 straps every 4.32 um left 0.33% of static drop (limit 0.5%).
+export PDN_M5_PITCH        = 4.32
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
 

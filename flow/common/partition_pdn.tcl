@@ -13,11 +13,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M5 is the partition's top supply layer and carries its supply pins. The
 # straps run the full height, over the SRAMs too, so that the top joins them
-# from M6 anywhere along their length.
+# from M6 anywhere along their length. Their pitch is set for each level.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5 \
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 1.5 \
     -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

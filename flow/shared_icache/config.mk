@@ -30,6 +30,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/shared_icache/pins.tcl
 # The west pins all stand beside the 27 um spine, on every M4 track.
 export PLACE_PINS_ARGS     = -min_distance 1 -min_distance_in_tracks
 export PDN_TCL             = $(FLOW_DIR)/common/partition_pdn.tcl
+# A 64x21 tag macro is 5.5 um wide, so straps every 4.32 um crossed it
+# once and its current came through 14 vias: 0.83% of drop against 0.5%.
+# Straps every 2.16 um cross it twice.
+export PDN_M5_PITCH        = 2.16
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
 
