@@ -76,7 +76,8 @@
       "+test=lite_cause",
       "+test=caches",
       "+test=rollback_positions",
-      "+test=random"
+      "+test=random",
+      "+test=cache_ways"
     ],
     "instance": "dut.u_icache"
   },

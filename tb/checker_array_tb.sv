@@ -44,19 +44,21 @@ module checker_array_tb;
   localparam logic [7:0] OP_AXI_COUNT      = 8'h0F;
   localparam logic [7:0] OP_AXI_LATENCY    = 8'h10;
   localparam logic [7:0] OP_AXI_ORDER      = 8'h11;
+  localparam logic [7:0] OP_AXI_LINES      = 8'h12;
   localparam logic [7:0] OP_END            = 8'hFF;
 
   // Register offsets and reset values
-  localparam logic [11:0] REG_ID        = 12'h000;
-  localparam logic [11:0] REG_CONFIG    = 12'h004;
-  localparam logic [11:0] REG_ENABLE    = 12'h008;
-  localparam logic [11:0] REG_WATCHDOG  = 12'h00C;
-  localparam logic [11:0] REG_BUSY      = 12'h014;
-  localparam logic [11:0] REG_ROLLBACK  = 12'h018;
-  localparam logic [11:0] REG_COMMITS   = 12'h01C;
-  localparam logic [11:0] REG_ROLLBACKS = 12'h020;
-  localparam logic [11:0] REG_PERF      = 12'h024;
-  localparam logic [11:0] REG_UNLISTED  = 12'h0FC;
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CONFIG     = 12'h004;
+  localparam logic [11:0] REG_ENABLE     = 12'h008;
+  localparam logic [11:0] REG_WATCHDOG   = 12'h00C;
+  localparam logic [11:0] REG_INVALIDATE = 12'h010;
+  localparam logic [11:0] REG_BUSY       = 12'h014;
+  localparam logic [11:0] REG_ROLLBACK   = 12'h018;
+  localparam logic [11:0] REG_COMMITS    = 12'h01C;
+  localparam logic [11:0] REG_ROLLBACKS  = 12'h020;
+  localparam logic [11:0] REG_PERF       = 12'h024;
+  localparam logic [11:0] REG_UNLISTED   = 12'h0FC;
 
   localparam logic [31:0] ID_VALUE       = 32'h4348_4B10;
   localparam logic [31:0] CONFIG_VALUE   = {16'd0, 8'(chk_pkg::CHECKERS_PER_TILE), 8'(chk_pkg::NUM_CHECKERS)};
@@ -819,6 +821,8 @@ module checker_array_tb;
   int reads_in_core_reset    = 0;
   int resets_in_burst        = 0;
   bit burst_reset_required   = 1'b0;
+  int invalidates_in_burst   = 0;
+  bit burst_inval_required   = 1'b0;
   int reads_at_commit        = 0;
   int records_in_lite_reset  = 0;
   int events_in_lite_reset   = 0;
@@ -955,6 +959,7 @@ module checker_array_tb;
   // ==========================================================================
   int entry_index;
   int bursts_at_mark = 0;
+  int lines_checked  = 0;
 
   function automatic logic [7:0] opcode_at(input int index);
     return stimulus[index][159:152];
@@ -1106,6 +1111,8 @@ module checker_array_tb;
       fail("no rollback followed the latency-marked record");
     if (mark_next)
       fail("MARK_LATENCY with no record after it");
+    if (burst_inval_required && invalidates_in_burst == 0)
+      fail("no invalidate was written while an AXI4 burst was outstanding");
     if (burst_reset_required && resets_in_burst == 0)
       fail("no core reset fell while an AXI4 burst was outstanding");
     if (lite_during_core_reset && reads_in_core_reset == 0)
@@ -1147,6 +1154,26 @@ module checker_array_tb;
       fail($sformatf("line %h requested before the last beat of line %h", second, first));
   endtask
 
+  // The next bursts since the mark, in order, against the lines of the entry
+  task automatic check_axi_lines(input int count, input logic [127:0] record);
+    for (int lane = 0; lane < count && lane < 4; lane++) begin
+      int          index;
+      logic [31:0] expected;
+      index    = bursts_at_mark + lines_checked;
+      expected = record[32 * lane +: 32];
+      lines_checked = lines_checked + 1;
+      if (index >= l2_bursts || index >= u_l2.LOG_DEPTH) begin
+        fail($sformatf("burst %0d since the mark missing, expected line %h", lines_checked - 1, expected));
+        return;
+      end
+      if (u_l2.log_addr[index] !== expected) begin
+        fail($sformatf("burst %0d since the mark is for line %h, expected %h", lines_checked - 1,
+                       u_l2.log_addr[index], expected));
+        return;
+      end
+    end
+  endtask
+
   task automatic run_stream();
     entry_index = 0;
     forever begin
@@ -1179,6 +1206,8 @@ module checker_array_tb;
         OP_CORE_RESET: run_core_reset(argument);
         OP_LITE_RESET: run_lite_reset(argument);
         OP_LITE_WRITE: begin
+          if (argument[11:0] == REG_INVALIDATE && record[0] && u_l2.queued > 0)
+            invalidates_in_burst = invalidates_in_burst + 1;
           lite_acquire();
           lite_write(argument[11:0], record[31:0], ok);
           lite_release();
@@ -1211,7 +1240,11 @@ module checker_array_tb;
           end
         end
         OP_RATE_START: rate_active = 1'b1;
-        OP_AXI_MARK: bursts_at_mark = l2_bursts;
+        OP_AXI_MARK: begin
+          bursts_at_mark = l2_bursts;
+          lines_checked  = 0;
+        end
+        OP_AXI_LINES: check_axi_lines(argument, record);
         OP_AXI_COUNT: begin
           int bursts;
           bursts = l2_bursts - bursts_at_mark;
@@ -1307,6 +1340,7 @@ module checker_array_tb;
     lite_reset_in_parallel = (test_name == "lite_reset");
     poll_commits           = (test_name == "lite_cause");
     burst_reset_required   = (test_name == "last_free");
+    burst_inval_required   = (test_name == "cache_ways");
     if (lite_reset_in_parallel)
       plan_early_lite_resets();
 

@@ -3,13 +3,14 @@
 # ============================================================================
 
 from checker import Ambiguous, SAFE_WATCHDOG, SHORT_WATCHDOG, replay
+from shared_cache import predict_bursts
 from records import (
     KIND_HEADER, LOG_RECORDS, CHECKPOINT_RECORDS, REGISTER_RECORDS,
     READY_THRESHOLD, CAUSE_OVERFLOW, CAUSE_TAIL_PC, ENABLE_RESET,
     WATCHDOG_RESET, REG_ENABLE, REG_WATCHDOG, REG_INVALIDATE, OP_SEND, OP_CORE_RESET, OP_LITE_RESET,
     OP_LITE_WRITE, OP_LITE_READ, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT,
     OP_MARK_LATENCY, OP_PERF_CHECK, OP_L2_WRITE, OP_RATE_START, OP_RATE_STOP,
-    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_AXI_ORDER, OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_AXI_ORDER, OP_AXI_LINES, OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
     header_pc, registers_from_records, retire_word,
 )
 
@@ -20,6 +21,9 @@ SEGMENT_ID_MASK = 0xFFFF
 
 # Longest L2 latency that keeps every fill stall below SAFE_WATCHDOG cycles
 FILL_LATENCY_LIMIT = 1100
+
+# Cycle budget of one L0 miss of a followed segment, besides the L2 latency
+LOOKUP_CYCLES = 100
 
 
 def watchdog_class(value):
@@ -48,6 +52,43 @@ class Entry:
 
     def __repr__(self):
         return "%s %s %x" % (OP_NAMES.get(self.op, "?"), self.argument, self.data)
+
+
+class ExactWindow:
+    """Bursts since a mark set with both cache levels invalid and nothing in
+    flight, while one segment at a time replays. Only its first segment with
+    instructions is followed, through one L0 and the shared cache, and any
+    other fetch in the window leaves it unknown."""
+
+    def __init__(self):
+        self.segment = None
+        self.bursts = []
+        self.checked = 0
+        self.unknown = None
+
+    def follow(self, segment, alone):
+        if self.unknown:
+            return
+        result = segment.result
+        if self.segment is not None or not alone:
+            self.unknown = "more than one segment fetches since the mark"
+        elif result.cause:
+            self.unknown = "the followed segment fails"
+        elif result.ahead_crosses:
+            self.unknown = "the followed segment may fetch ahead into another line"
+        else:
+            self.segment = segment
+            try:
+                self.bursts = predict_bursts(result.visits)
+            except Ambiguous as reason:
+                self.unknown = str(reason)
+
+    def usable(self):
+        if self.unknown:
+            raise StimulusError("bursts since the mark unknown: %s" % self.unknown)
+        if self.segment is None:
+            raise StimulusError("no segment followed since the mark")
+        return self.bursts
 
 
 class Event:
@@ -134,6 +175,11 @@ class ArrayModel:
         self.marked_lines = None
         self.cached_at_mark = set()
         self.window_unknown = False
+        self.exact = None
+
+        # Lines of fetches that may have reached the caches either side of
+        # the last invalidate
+        self.maybe_lines = set()
 
         # Failing segment of the rollback now due, and rollbacks passed
         self.failing = None
@@ -249,6 +295,10 @@ class ArrayModel:
             self.stats.fill_cycles += len(segment.result.lines) * self.axi_latency_max
             if segment.result.executed:
                 segment.first_line_cold = (segment.head_pc >> 6) not in self.cached_lines
+                if self.exact is not None:
+                    self.exact.follow(segment, not self.pending)
+                    if self.exact.segment is segment:
+                        self.stats.fill_cycles += LOOKUP_CYCLES * len(segment.result.visits)
             self.mark_fetches(segment, segment.result.lines, segment.result.lines, False)
             self.cached_lines |= segment.result.lines
         segment.event = Event(segment, cause != 0, cause)
@@ -271,7 +321,11 @@ class ArrayModel:
         except Ambiguous:
             if self.marked_lines is not None:
                 self.window_unknown = True
+            if self.exact is not None:
+                self.exact.unknown = "an aborted segment fetches since the mark"
             return
+        if self.exact is not None and result.lines:
+            self.exact.unknown = "an aborted segment fetches since the mark"
         failing = self.failing
         certain = set()
         if result.lines and failing is not None and failing.result is not None:
@@ -290,7 +344,7 @@ class ArrayModel:
     def surely_cached(self, line):
         """A line fetched since the last invalidate stays in the shared
         cache while no other line of its set has been fetched since then."""
-        return line in self.cached_at_mark and all(
+        return line in self.cached_at_mark and line not in self.maybe_lines and all(
             other == line or (other & 127) != (line & 127) for other in self.cached_lines)
 
     def marked_bursts(self):
@@ -304,7 +358,9 @@ class ArrayModel:
         certain = set()
         possible = set()
         for line, fetchers in self.marked_lines.items():
-            if line in self.cached_at_mark:
+            if line in self.maybe_lines:
+                possible.add(line)
+            elif line in self.cached_at_mark:
                 if not self.surely_cached(line):
                     possible.add(line)
             elif any(sure for _, sure, _ in fetchers):
@@ -400,10 +456,15 @@ class ArrayModel:
             self.marked_lines = {}
             self.window_unknown = False
             self.cached_at_mark = set(self.cached_lines)
+            self.exact = None
+            if self.all_retired() and not self.pending and not self.cached_lines:
+                self.exact = ExactWindow()
         elif op == OP_AXI_COUNT:
             self.axi_count(entry.data)
         elif op == OP_AXI_ORDER:
             self.axi_order(entry.data)
+        elif op == OP_AXI_LINES:
+            self.axi_lines(entry.argument, entry.data)
         elif op == OP_AXI_LATENCY:
             self.axi_latency(entry.data)
         elif op == OP_END:
@@ -452,6 +513,8 @@ class ArrayModel:
         self.dirty_lines = set()
         self.cached_lines = set()
         self.cached_at_mark = set()
+        self.maybe_lines = set()
+        self.exact = None
         self.reset_index = len(self.events)
 
     def least_replay(self, segment):
@@ -473,8 +536,29 @@ class ArrayModel:
         elif offset == REG_INVALIDATE:
             if value & 1:
                 self.dirty_lines = set()
-                self.cached_lines = set()
+                self.maybe_lines = self.fetches_across_invalidate()
+                self.cached_lines = set(self.maybe_lines)
                 self.cached_at_mark = set()
+
+    def fetches_across_invalidate(self):
+        """A fill that the invalidate finds in progress is returned and then
+        cleared, and a request that arrives during it is served after it
+        (interface specification, section 9.5). A segment still replaying
+        may have issued its fetches on either side, unless it fetches only
+        its first line and that fetch surely left before the write."""
+        lines = set()
+        for segment in self.pending:
+            if segment.result is None or not segment.result.lines:
+                continue
+            if self.events.index(segment.event) < self.waited:
+                continue
+            early = segment.result.lines == {segment.head_pc >> 6} \
+                and segment.wait_cycles_since_close >= DROP_MINIMUM_CYCLES \
+                and segment.records_since_close <= DROP_RECORD_WINDOW \
+                and segment.other_entries_since_close <= 1
+            if not early:
+                lines |= segment.result.lines
+        return lines
 
     def lite_read(self, entry):
         self.stats.lite_operations += 1
@@ -531,6 +615,15 @@ class ArrayModel:
     def axi_count(self, data):
         least = data & MASK32
         most = (data >> 32) & MASK32
+        if self.exact is not None and self.exact.segment is not None:
+            if not self.all_retired():
+                raise StimulusError("AXI4 count while a segment may still fetch")
+            bursts = len(self.exact.usable())
+            if not least <= bursts <= most:
+                raise StimulusError("the followed segment makes %d bursts, not %d to %d" % (bursts, least, most))
+            self.exact = None
+            self.marked_lines = None
+            return
         certain, possible = self.marked_bursts()
         if not least <= len(certain) or len(certain | possible) > most:
             raise StimulusError("segments since the mark fetch %d to %d lines, outside %d to %d"
@@ -556,6 +649,22 @@ class ArrayModel:
         if any(segment.epoch <= owner.epoch for segment in later) or later[0].checker != owner.checker:
             raise StimulusError("second line of an AXI4 order not fetched first on the aborted checker")
         self.marked_lines = None
+
+    def axi_lines(self, count, data):
+        """The next bursts since the mark, in order, as the followed segment
+        fetches them through its L0 and the shared cache."""
+        if self.exact is None:
+            raise StimulusError("AXI4 lines with no mark set on invalid caches")
+        if not self.all_retired():
+            raise StimulusError("AXI4 lines while a segment may still fetch")
+        bursts = self.exact.usable()
+        if not 1 <= count <= 4:
+            raise StimulusError("AXI4 lines entry with %d lines" % count)
+        for lane in range(count):
+            line = ((data >> (32 * lane)) & MASK32) >> 6
+            if self.exact.checked >= len(bursts) or bursts[self.exact.checked] != line:
+                raise StimulusError("burst %d is not for line 0x%x" % (self.exact.checked, line << 6))
+            self.exact.checked += 1
 
     def axi_latency(self, data):
         least = data & MASK32

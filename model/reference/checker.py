@@ -29,11 +29,13 @@ class Ambiguous(Exception):
 
 
 class ReplayResult:
-    def __init__(self, cause, executed, divides, lines):
+    def __init__(self, cause, executed, divides, lines, visits=None, ahead_crosses=False):
         self.cause = cause
         self.executed = executed
         self.divides = divides
         self.lines = lines
+        self.visits = visits or []
+        self.ahead_crosses = ahead_crosses
 
     @property
     def passed(self):
@@ -89,6 +91,8 @@ def replay(head_pc, head_regs, body, tail_count, tail_pc, tail_regs, fetch, watc
     pc = head_pc
     reader = LogReader(body)
     lines = set()
+    visits = []
+    ahead_crosses = False
     divides = 0
     executed = 0
     short_watchdog = watchdog <= SHORT_WATCHDOG
@@ -98,7 +102,7 @@ def replay(head_pc, head_regs, body, tail_count, tail_pc, tail_regs, fetch, watc
     def stop(cause):
         if short_watchdog and cause != CAUSE_TIMEOUT:
             raise Ambiguous("short watchdog may expire before cause %d" % cause)
-        return ReplayResult(cause, executed, divides, lines)
+        return ReplayResult(cause, executed, divides, lines, visits, ahead_crosses)
 
     if tail_count == 0 and short_watchdog:
         raise Ambiguous("zero-instruction segment under a short watchdog")
@@ -108,6 +112,10 @@ def replay(head_pc, head_regs, body, tail_count, tail_pc, tail_regs, fetch, watc
             raise Ambiguous("replay PC 0x%08x not aligned" % pc)
         lines.add(pc >> 6)
         lines.add(((pc + FETCH_AHEAD) & MASK) >> 6)
+        if not visits or visits[-1] != pc >> 6:
+            visits.append(pc >> 6)
+        if ((pc + FETCH_AHEAD) & MASK) >> 6 != pc >> 6:
+            ahead_crosses = True
         try:
             instruction = decode(fetch(pc))
         except IllegalInstruction:

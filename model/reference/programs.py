@@ -473,6 +473,105 @@ def landing():
     return assemble("\n".join(text), LANDING_BASE)
 
 
+# Way sweeps over every line of the L2 image. Each visit to a line runs one
+# block of it (ALU words, then a jump to the next visit's block), and blocks
+# end by word 12, so that fetches past a jump stay in its line.
+SWEEP_TAGS = 8
+SWEEP_LAST_WORD = 12
+SWEEP_OPS = ("addi", "xori")
+
+
+def sweep_line(bank, set_index, tag):
+    return (tag << 13) | (set_index << 7) | (bank << 6)
+
+
+def sweep_word(rng):
+    register = rng.randrange(1, 32)
+    immediate = rng.randrange(-2048, 2047)
+    if immediate >= 0:
+        immediate += 1
+    return "    %s  x%d, x%d, %d" % (rng.choice(SWEEP_OPS), register, register, immediate)
+
+
+def sweep_order(rng, sequences, interleaved):
+    """Visited line addresses of one sweep. sequences maps (bank, set) to
+    the tags that its lookups visit, in order. Interleaved sets take turns,
+    one lookup each and in a new order every round; otherwise each set runs
+    its whole sequence alone, the sets in random order."""
+    keys = sorted(sequences)
+    visits = []
+    if interleaved:
+        for step in range(max(len(tags) for tags in sequences.values())):
+            turn = [key for key in keys if step < len(sequences[key])]
+            rng.shuffle(turn)
+            visits.extend(sweep_line(bank, set_index, sequences[(bank, set_index)][step])
+                          for bank, set_index in turn)
+    else:
+        rng.shuffle(keys)
+        for bank, set_index in keys:
+            visits.extend(sweep_line(bank, set_index, tag) for tag in sequences[(bank, set_index)])
+    return visits
+
+
+def way_sweep(rng, sweeps):
+    """One chain of blocks for each list of visits in sweeps. Returns the
+    program and, for each sweep, the address of its first block and of the
+    final block's jump, at which its segment stops."""
+    # Blocks of each line, one per visit. The first and the last visit of a
+    # sweep run an ALU word before their jump, so that its segment starts
+    # and ends inside a line.
+    counts = {}
+    ends_inside = set()
+    for visits in sweeps:
+        for line in visits:
+            counts[line] = counts.get(line, 0) + 1
+        ends_inside.add((visits[0], 0))
+        ends_inside.add((visits[-1], counts[visits[-1]] - 1))
+    blocks = {}
+    for line in sorted(counts):
+        if counts[line] > SWEEP_LAST_WORD + 1:
+            raise ValueError("line 0x%x visited %d times" % (line, counts[line]))
+        while True:
+            ends = sorted(rng.sample(range(1, SWEEP_LAST_WORD + 2), counts[line]))
+            spans = list(zip([0] + ends[:-1], ends))
+            if all(spans[index][1] - spans[index][0] > 1
+                   for index in range(len(spans)) if (line, index) in ends_inside):
+                break
+        blocks[line] = spans
+
+    used = {}
+    text = []
+    bounds = []
+    for visits in sweeps:
+        targets = []
+        for line in visits:
+            index = used.get(line, 0)
+            used[line] = index + 1
+            targets.append((line, blocks[line][index]))
+        for position, (line, (start, end)) in enumerate(targets):
+            text.append("    .org  0x%x" % (line + 4 * start))
+            for _ in range(end - start - 1):
+                text.append(sweep_word(rng))
+            jump = line + 4 * (end - 1)
+            if position + 1 < len(targets):
+                following, (following_start, _) = targets[position + 1]
+                text.append("    jal   zero, 0x%x" % (following + 4 * following_start))
+            else:
+                text.append("    jal   zero, 0x%x" % jump)
+        bounds.append((targets[0][0] + 4 * targets[0][1][0], jump))
+    program = assemble("\n".join(text), 0)
+
+    # Words that no visit runs hold ALU words too
+    filler = []
+    for line in sorted(counts):
+        for word in range(16):
+            if line + 4 * word not in program.words:
+                filler.append("    .org  0x%x" % (line + 4 * word))
+                filler.append(sweep_word(rng))
+    program.words.update(assemble("\n".join(filler), 0).words)
+    return program, bounds
+
+
 def load_all(builder, mixed_iterations=ENDLESS, mixed_exit=None):
     """Load every program into the builder's L2 image and return them by
     name."""

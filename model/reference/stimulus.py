@@ -11,7 +11,7 @@ from records import (
     LOG_RECORDS, CHECKPOINT_RECORDS, OP_SEND, OP_CORE_RESET, OP_LITE_RESET,
     OP_LITE_WRITE, OP_LITE_READ, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT,
     OP_MARK_LATENCY, OP_PERF_CHECK, OP_L2_WRITE, OP_RATE_START, OP_RATE_STOP,
-    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_AXI_ORDER, OP_END, MASK32, header_record,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_AXI_ORDER, OP_AXI_LINES, OP_END, MASK32, header_record,
     register_records,
 )
 
@@ -229,6 +229,16 @@ class CaseBuilder:
 
     def axi_order(self, first, second):
         self.entries.append(Entry(OP_AXI_ORDER, 0, (second << 32) | first))
+
+    def axi_lines(self, lines):
+        """The bursts since the mark, in order, four line addresses an
+        entry."""
+        for start in range(0, len(lines), 4):
+            group = lines[start:start + 4]
+            data = 0
+            for lane, line in enumerate(group):
+                data |= line << (32 * lane)
+            self.entries.append(Entry(OP_AXI_LINES, len(group), data))
 
     def axi_latency(self, least, most):
         self.entries.append(Entry(OP_AXI_LATENCY, 0, (most << 32) | least))

@@ -17,11 +17,15 @@ from records import (
     CAUSE_STORE_SIZE, CAUSE_UNDERFLOW, CAUSE_LEFTOVER, CAUSE_TAIL_REGISTER,
     CAUSE_TAIL_PC, CAUSE_ILLEGAL, CAUSE_TIMEOUT, OP_SEND,
     OP_ROLLBACK_POINT, OP_END, OP_WAIT, OP_WAIT_RETIRE, OP_CORE_RESET,
-    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_ORDER, OP_AXI_LATENCY, OP_LITE_WRITE, REG_INVALIDATE, body_record, header_record, register_records,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_ORDER, OP_AXI_LATENCY, OP_AXI_LINES, OP_LITE_WRITE, REG_INVALIDATE, body_record, header_record, register_records,
     record_kind, record_size, record_address, record_data,
 )
 from rv32_asm import assemble
 from rv32_isa import alu, decode, extend_load, IllegalInstruction
+from shared_cache import (
+    L0Model, TreeSet, WAYS, design_sequences, exposes_every_fault, faulty_outcomes, line_of,
+    predict_bursts, set_outcomes,
+)
 
 
 # ----------------------------------------------------------------------------
@@ -352,6 +356,116 @@ class ArrayTest(unittest.TestCase):
             else:
                 with self.assertRaises(StimulusError):
                     model.run(entries)
+
+    # Two lines that each jump to the other, A in bank 0 set 5 and B in
+    # bank 1 set 5, then a line C of A's set. A one-segment window after an
+    # invalidate is followed burst by burst.
+    def chain_image(self):
+        image = self.image()
+        self.lines = [line_of(0, 5, 0) << 6, line_of(1, 5, 0) << 6, line_of(0, 5, 1) << 6]
+        a, b, c = self.lines
+        for address, target in ((a, b), (b, c), (c, c)):
+            word = assemble("    jal zero, 0x%x\n" % target, address).words[address]
+            image[address:address + 4] = word.to_bytes(4, "little")
+        return image
+
+    def lines_entries(self, lines):
+        data = 0
+        for lane, line in enumerate(lines):
+            data |= line << (32 * lane)
+        return [Entry(OP_AXI_LINES, len(lines), data)]
+
+    def test_burst_lines(self):
+        image = self.chain_image()
+        a, b, c = self.lines
+        for listed, accepted in (([a, b, c], True), ([a, c, b], False), ([a, b, c, a], False)):
+            entries = [Entry(OP_LITE_WRITE, REG_INVALIDATE, 1), Entry(OP_AXI_MARK)]
+            entries += self.checkpoint(True, 0, a) + self.checkpoint(False, 3, c)
+            entries += [Entry(OP_WAIT_RETIRE, 1)] + self.lines_entries(listed)
+            entries += [Entry(OP_AXI_COUNT, 0, (3 << 32) | 3), Entry(OP_END)]
+            model = ArrayModel(image, 4, 4)
+            if accepted:
+                model.run(entries)
+            else:
+                with self.assertRaises(StimulusError):
+                    model.run(entries)
+
+    # A second segment in the window, or a mark set while a fetched line
+    # may still be cached, leaves the bursts unknown
+    def test_burst_lines_need_one_segment_from_invalid_caches(self):
+        image = self.chain_image()
+        a, b, c = self.lines
+        second = self.checkpoint(True, 0, a) + self.checkpoint(False, 3, c) + self.checkpoint(False, 1, c)
+        second += [Entry(OP_WAIT_RETIRE, 2)]
+        warm = self.checkpoint(True, 0, a) + self.checkpoint(False, 3, c) + [Entry(OP_WAIT_RETIRE, 1)]
+        warm += self.checkpoint(False, 0, c + 4) + [Entry(OP_ROLLBACK_POINT), Entry(OP_AXI_MARK)]
+        warm += self.checkpoint(True, 0, a) + self.checkpoint(False, 3, c) + [Entry(OP_WAIT_RETIRE, 3)]
+        for entries in ([Entry(OP_LITE_WRITE, REG_INVALIDATE, 1), Entry(OP_AXI_MARK)] + second, warm):
+            entries = entries + self.lines_entries([a])
+            with self.assertRaises(StimulusError):
+                ArrayModel(image, 4, 4).run(entries)
+
+    # A one-line replay whose fetch surely left 400 cycles before an
+    # invalidate is invalid after it, so its line bursts again; 300 cycles
+    # leave it possibly cached, and an exact count is refused
+    def test_fetch_across_invalidate(self):
+        for wait, accepted in ((400, True), (300, False)):
+            entries = self.checkpoint(True, 0, self.PC) + self.checkpoint(False, 1, self.PC)
+            entries += [Entry(OP_WAIT, wait), Entry(OP_LITE_WRITE, REG_INVALIDATE, 1), Entry(OP_WAIT_RETIRE, 1)]
+            entries += self.checkpoint(False, 0, self.PC + 4) + [Entry(OP_ROLLBACK_POINT), Entry(OP_AXI_MARK)]
+            entries += self.checkpoint(True, 0, self.PC) + self.checkpoint(False, 1, self.PC)
+            entries += [Entry(OP_WAIT_RETIRE, 3), Entry(OP_AXI_COUNT, 0, (1 << 32) | 1), Entry(OP_END)]
+            model = ArrayModel(self.image(), 4, 4)
+            if accepted:
+                model.run(entries)
+            else:
+                with self.assertRaises(StimulusError):
+                    model.run(entries)
+
+
+# ----------------------------------------------------------------------------
+# Shared cache
+# ----------------------------------------------------------------------------
+
+class SharedCacheTest(unittest.TestCase):
+    # After A to D fill a set and A and C are used again, a fifth line E
+    # evicts B or D, whichever way each line took. The two most recent
+    # lines and E must hit, while B may hit or miss.
+    def test_two_most_recent_lines_kept(self):
+        outcomes, _ = set_outcomes([0, 1, 2, 3, 0, 2, 4, 0, 2, 4])
+        self.assertEqual(outcomes, [False] * 4 + [True, True, False, True, True, True])
+        tree = TreeSet()
+        for line in (0, 1, 2, 3, 0, 2, 4):
+            tree.lookup(line)
+        with self.assertRaises(Ambiguous):
+            tree.lookup(1)
+
+    # A line run again while it is still in the L0 makes no lookup, and a
+    # line of the same L0 index in between sends it to the shared cache
+    def test_l0_in_front(self):
+        a = line_of(0, 3, 0)
+        b = line_of(0, 3, 1)
+        other = line_of(1, 3, 0)
+        l0 = L0Model()
+        self.assertEqual([l0.misses(line) for line in (a, a, other, a, b, a)],
+                         [True, False, True, False, True, True])
+        self.assertEqual(predict_bursts([a, a, b, a]), [a, b])
+
+    # The fault simulation without a fault agrees with the candidate model
+    # for every fill order, and each designed sequence is told apart from
+    # every fault
+    def test_designed_sequences(self):
+        import itertools
+        import random
+        sequences = design_sequences(random.Random(7), 2, 16, 8)
+        for sequence in sequences:
+            outcomes, covered = set_outcomes(sequence)
+            self.assertTrue(covered)
+            for order in itertools.permutations(range(WAYS)):
+                self.assertEqual(faulty_outcomes(sequence, order, ("none", 0, 0)), outcomes)
+            self.assertTrue(exposes_every_fault(sequence, outcomes))
+        self.assertFalse(exposes_every_fault([0, 1, 2, 3, 0, 2, 4, 0, 2, 4],
+                                             set_outcomes([0, 1, 2, 3, 0, 2, 4, 0, 2, 4])[0]))
 
 
 if __name__ == "__main__":

@@ -13,6 +13,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model", "reference"))
 
 import programs as P
+from array_model import DROP_MINIMUM_CYCLES
+from shared_cache import BANKS, SETS, L0Model, design_sequences, predict_bursts
 from records import (
     KIND_LOAD, KIND_STORE, KIND_RESERVED, REG_ENABLE, REG_WATCHDOG, REG_ROLLBACK,
     REG_COMMITS, REG_ROLLBACKS, REG_ID, REG_BUSY, REG_INVALIDATE,
@@ -981,6 +983,79 @@ def case_random(builder):
 
 
 # ----------------------------------------------------------------------------
+# cache_ways
+# ----------------------------------------------------------------------------
+
+WAY_SEQUENCES = 8
+WAY_LOOKUPS = 16
+
+# Long enough that the fill is still in progress when the invalidate is
+# written DROP_MINIMUM_CYCLES after the segment closes
+INFLIGHT_LATENCY = 500
+
+
+def case_cache_ways(builder):
+    rng = builder.random
+    pool = design_sequences(rng, WAY_SEQUENCES, WAY_LOOKUPS, P.SWEEP_TAGS)
+    sweeps = []
+    for interleaved in (True, False):
+        sequences = {(bank, set_index): rng.choice(pool) for bank in range(BANKS) for set_index in range(SETS)}
+        sweeps.append(P.sweep_order(rng, sequences, interleaved))
+    program, bounds = P.way_sweep(rng, sweeps)
+    builder.load(program)
+    builder.config.update(axi_latency_min=1, axi_latency_max=12)
+    regs = builder.random_regs()
+
+    # Each sweep from invalid caches on one checker, every burst in order.
+    # The first takes the sets in turn, so that a set's tree sees the other
+    # sets' touches between its own, and follows a core reset, so that any
+    # burst that the reset leaves behind is counted. The second runs each set
+    # alone, after an invalidate.
+    notes = ("interleaved", "one set at a time")
+    for position, (visits, (start, final_jump), note) in enumerate(zip(sweeps, bounds, notes)):
+        l0 = L0Model()
+        if not all(l0.misses(line >> 6) for line in visits):
+            raise ValueError("a sweep visit hits the L0")
+        bursts = [line << 6 for line in predict_bursts([line >> 6 for line in visits])]
+        if position == 0:
+            builder.core_reset(30)
+        else:
+            builder.lite_write(REG_INVALIDATE, 1)
+        builder.axi_mark()
+        builder.set_state(start, builder.random_regs())
+        builder.checkpoint(note="sweep, %s" % note)
+        builder.send_body(builder.run_until(final_jump))
+        builder.checkpoint(note="ends the sweep")
+        builder.wait_retire()
+        builder.axi_lines(bursts)
+        builder.axi_count(len(bursts), len(bursts))
+        end_phase(builder, "ends the sweep phase")
+
+    # Invalidate written while a fill is in progress. The fill must return
+    # before the L0 is cleared, so the next run of that line on the same
+    # checker fetches it again.
+    start = bounds[0][0]
+    builder.lite_write(REG_INVALIDATE, 1)
+    builder.axi_latency(INFLIGHT_LATENCY, INFLIGHT_LATENCY)
+    builder.set_state(start, regs)
+    builder.checkpoint()
+    builder.segment(1, tail={"note": "its fill is in progress at the invalidate"})
+    builder.wait(DROP_MINIMUM_CYCLES)
+    builder.lite_write(REG_INVALIDATE, 1)
+    builder.wait_retire()
+    builder.axi_latency(1, 12)
+    end_phase(builder, "ends the first run of the line")
+    builder.axi_mark()
+    builder.set_state(start, regs)
+    builder.checkpoint(note="same line on the same checker")
+    builder.segment(1)
+    builder.wait_retire()
+    builder.axi_count(1, 1)
+    end_phase(builder, "ends the invalidate phase")
+    builder.end()
+
+
+# ----------------------------------------------------------------------------
 # Run list
 # ----------------------------------------------------------------------------
 
@@ -996,6 +1071,7 @@ CASES = [
     ("caches", case_caches, 109),
     ("rollback_positions", case_rollback_positions, 110),
     ("random", case_random, 111),
+    ("cache_ways", case_cache_ways, 112),
 ]
 
 
