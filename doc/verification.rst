@@ -46,6 +46,8 @@ File                  Contents
                       values, predicted from the stimulus entries alone
 ``stimulus.py``       revision A sender and case folder writer
 ``programs.py``       test programs and their addresses
+``shared_cache.py``   tree PLRU candidates of the shared cache, the L0 in front
+                      of it, and the lookup sequences of the way sweeps
 ``test_reference.py`` unit tests of the model
 ===================== =========================================================
 
@@ -144,6 +146,28 @@ burst. A line fetched before the mark makes none only while no other line
 of its shared cache set has been fetched since the invalidate, and may
 make one otherwise.
 
+An ``AXI_MARK`` set while every segment has retired and no line has been
+fetched since the last invalidate or core reset opens a followed window. The
+first segment with instructions that closes in the window while no other
+segment replays is followed line by line through one L0 (direct-mapped, 16
+lines) and the shared cache, and the model predicts each of its bursts in
+order. The design specification, section 8, gives tree PLRU but neither the
+way that a fill takes while invalid ways remain nor the state of the tree
+when the window opens. Each set is therefore modelled under every such
+choice, and a lookup whose hit or miss differs between the choices is
+refused. A second fetching segment, an aborted or failing one, or a fetch
+ahead into another line leaves the window unknown. An ``AXI_LINES`` entry
+on an unknown window is refused, and so is an ``AXI_COUNT`` once a segment
+has been followed in it.
+
+A segment that still replays when an invalidate is written may fetch on
+either side of the write, so its lines are taken as possibly cached
+afterwards. The exception is a segment that fetches only its first line and
+whose close is followed by at least 400 cycles of waits, at most 16 records
+and no other entry before the write. Its fill is then in progress or done
+at the write, so its line is invalid afterwards (interface specification,
+section 9.5).
+
 A segment closed behind a failing one is started and then aborted. It
 surely fetches its first line if the failing segment replays for at least
 400 cycles after the abortee's close, with at most 16 records and no other
@@ -234,6 +258,9 @@ Code   Name                 Action
                             at bits 31:0 and then one for the line at bits
                             63:32, whose address is accepted after the last
                             beat of the first
+0x12   ``AXI_LINES``        the next ``argument`` bursts since the mark (1 to
+                            4) must be for the lines at bits 31:0, 63:32,
+                            95:64 and 127:96, in that order
 0xFF   ``END``              wait until every expected event has been seen and
                             none arrives for 200 cycles, then finish
 ====== ==================== =====================================================
@@ -281,7 +308,8 @@ Line Name                  Meaning
 
 The cycle budget is four times the link and wait cycles, plus three times
 the least replay cycles, plus the highest L2 latency for every line that a
-segment fetches, plus 60 cycles for each AXI4-Lite access, plus 20,000.
+segment fetches, plus 100 cycles each time a followed segment (section 2.4)
+enters a line, plus 60 cycles for each AXI4-Lite access, plus 20,000.
 
 4. Runs
 =======
@@ -345,6 +373,12 @@ Run                     Checks                                                  
                         rollback in segment 2
 ``random``              seeded phases of passing and failing segments, random        5.2, 6
                         faults, link gaps and waits, AXI4 latencies 1 to 30
+``cache_ways``          two sweeps over all 1,024 lines of the L2, 16 lookups in     7.1, 8, 9.5
+                        every set of both banks, each burst checked in order
+                        against the tree PLRU prediction; the sets in turn after
+                        a core reset, then each set alone after an invalidate;
+                        an invalidate written while a fill is in progress, then
+                        the same line on the same checker (section 4.7)
 ======================= ============================================================ =====================
 
 The rollback positions are made with a ``WAIT_RETIRE`` inside the
@@ -375,6 +409,7 @@ Run                     Records Segments Commits  Rollbacks Causes
 ``caches``              2,841   254      156      27        11 (27)
 ``rollback_positions``  948     55       22       11        11 (ten), 5
 ``random``              3,079   101      53       20        1 to 3, 5 to 9, 11
+``cache_ways``          108     8        4        4         11 (four)
 ======================= ======= ======== ======== ========= ============================
 
 4.3 Every checker in turn
@@ -515,6 +550,49 @@ P8   ``caches``              segments closing 9 cycles apart with a delay of 0 t
 P9   none                    revision B only; the runs use the revision A sender and RTL
 ==== ======================= ===================================================================
 
+4.7 Way sweeps
+--------------
+
+The ``cache_ways`` run holds one chain of code over every line of the L2
+image, eight lines (tags) in each of the 64 sets of both banks. Each visit
+to a line runs one block of it, from none to twelve ``addi`` or ``xori``
+words with random registers and immediates, followed by a ``jal`` to the
+next visit's block. Every block ends by word 12, so a fetch three words past
+its jump stays in its line. The generator refuses a program in which a visit
+would hit the L0, so every visit is a lookup in the shared cache.
+
+Every set is given one of eight sequences of 16 lookups, designed by
+``shared_cache.py`` from the case's seed. A sequence starts with four fills
+and is kept only when the following hold whatever way each fill takes:
+
+* Every lookup has the same hit or miss.
+* Every way serves a hit, and every node of the tree steers a victim both
+  ways.
+* The hits and misses differ from those of each of 21 faults of the tree: a
+  node read as 0 or as 1, a node written inverted or never, a touch written
+  to the other leaf, no touch, a victim that also takes a way of the other
+  pair, a fill written nowhere, and a way whose tag is never written.
+
+The first sweep takes the sets in turn, one lookup each and in a new order
+every round, so that the tree of a set sees the touches of other sets
+between its own lookups. It follows a core reset, with the mark set as the
+reset ends, so that every burst after the reset is counted. The second sweep
+runs each set's sequence alone, the sets in random order, after an
+invalidate. Each sweep is one segment on checker 0 (5,520 and 5,608
+instructions), and ``AXI_LINES`` entries check its 1,266 and 1,271 bursts
+in order. A fault in the data path of a hit or a fill changes the
+instructions that are run, and the sweep segment then fails instead of
+committing.
+
+The last phase writes ``INVALIDATE`` 400 cycles after a one-instruction
+segment closes, while its fill from an L2 set to a latency of 500 cycles is
+in progress. After a rollback the same checker runs the same line again,
+and ``AXI_COUNT`` requires exactly one burst, because the L0 must be cleared
+after the fill has returned (interface specification, section 9.5). The
+testbench checks that the write falls while a burst is outstanding (section
+6.2). Each of the four phases ends with a zero-instruction tail PC failure,
+which gives the four rollbacks of section 4.2.
+
 5. Figures
 ==========
 
@@ -582,9 +660,10 @@ File                       Checks
                            for 2 lite cycles; ``LITE_READ`` values under mask, ``ROLLBACK``
                            cause and segment against the expected events, the ``PERF``
                            count, a ``PERF`` cycle count of at least the instruction count
-                           less one, the AXI4 burst counts, every AXI4-Lite transfer
-                           complete within 400 cycles, the rollback latency, the run
-                           watchdog, 200 quiet cycles at ``END``, the figures
+                           less one, the AXI4 burst counts, the burst lines in order
+                           (``AXI_LINES``), every AXI4-Lite transfer complete within 400
+                           cycles, the rollback latency, the run watchdog, 200 quiet cycles
+                           at ``END``, the figures
 ========================== ===================================================================
 
 6.2 Sequences coded in the testbench
@@ -606,16 +685,18 @@ Some runs need timing that a stimulus file cannot express.
   a cycle of a commit, and rollbacks must fall on both lite phases.
 * ``last_free``: at least one core reset must fall while an AXI4 burst is
   outstanding.
+* ``cache_ways``: at least one ``INVALIDATE`` write must be issued while an
+  AXI4 burst is outstanding.
 * ``random``: read data of the two AXI4 IDs interleave, and 10% of beats
   carry SLVERR.
 
 6.3 Results
 -----------
 
-All eleven runs pass in Verilator (the sign-off simulator) and in the
-four-state simulator on the RTL. In Verilator they take about 2.2 s
-together, of which ``last_free`` takes 0.93 s, ``mismatch`` 0.30 s and
-``caches`` 0.19 s.
+All twelve runs pass in Verilator (the sign-off simulator) and in the
+four-state simulator on the RTL. In Verilator they take about 4.8 s
+together, of which ``cache_ways`` takes 1.9 s (196,676 cycles),
+``last_free`` 1.2 s and ``caches`` 0.5 s.
 Each check of the testbench has been seen to fail, on a corrupted
 ``expected.hex``, on a design whose ``log_ready`` never rises, on one-line
 faults in copies of the RTL (retire segment off by one, ``log_ready``
@@ -624,8 +705,8 @@ a store-data cause reported as store-address, a wrong ``CONFIG`` value, a
 ``retire_commit`` without reset), and on fifteen variants of a behavioural
 stand-in, one per port check.
 
-The checks added for the every-checker part were seen to fail on the inputs
-of the following table.
+The checks added for the every-checker part and the way sweeps were seen to
+fail on the inputs of the following table.
 
 ================================ ===================================================================
 Check                            Failing input
@@ -658,6 +739,12 @@ Aborts in the head load          fetch started on the head load's last step what
                                  ``0x7A40`` as the second line
 Register records held            a dispatcher whose ready does not hold for the register
                                  records (record 3 refused in ``workload`` and ``last_free``)
+Burst lines in order             a copy of ``cache_ways`` with two lines of one entry swapped, and
+                                 the PLRU and way mutants of the shared cache (section 6.4)
+Invalidate during a burst        a copy of ``cache_ways`` with an L2 latency of 4 in the last
+                                 phase
+Fill across an invalidate        a shared cache whose busy flag clears while a bank is still
+                                 clearing (0 bursts where 1 is required)
 ================================ ===================================================================
 
 The cycle half of ``AXI_ORDER`` (the second address after the last beat of
@@ -665,7 +752,7 @@ the first) has not been seen to fail. A copy of the RTL whose L0 takes a
 new miss while one is pending fails ``caches`` in an earlier phase (a
 timeout), not in the order check.
 
-6.5 Mutant check
+6.4 Mutant check
 ----------------
 
 The sign-off mutant check caught 28 of the 30 mutants drawn over all modules
@@ -694,7 +781,32 @@ blocking lookups (bank 0)     before the clear. The design blocks lookups only s
                               give that delay, so a one-cycle shift cannot be named as a fault.
 ============================= =====================================================================
 
-6.4 Limits of the testbench
+The mutant check of the shared cache draws its own mutants. It caught 29
+of the 30 drawn over all of the cache's modules (26 are needed) and 17 of
+the 20 drawn in control logic (14 are needed), where the same draw caught 21
+and 14 before ``cache_ways``. The four survivors cannot be caught at the
+ports, for the reasons in the following table.
+
+============================= =====================================================================
+Mutant                        Reason
+============================= =====================================================================
+Tag parity error stuck at 0   The tag macros hold only words written with their parity (by a clear
+(bank 0, way 2)               or a fill), so no lookup ever finds bad parity.
+Request ID taken while no     The ID is loaded in every cycle without a request and the request's
+request (bank 1)              own ID a cycle late. The fill fabric holds its ID between grants, so
+                              the line always returns with the right ID.
+Clear entered only from idle  The invalidate sequencer starts a pass only after the cache's busy
+(bank 0)                      flag has fallen, so no second invalidate reaches a bank during its
+                              clear pass.
+PLRU touch on beats 1 to 3    A hit touches the same way in its later beats, and the next lookup
+instead of beat 0 (bank 0)    of the bank starts several cycles after the last beat, so the tree
+                              ends in the same state.
+============================= =====================================================================
+
+A draw of the cache with another seed caught 26 of 30 and 16 of 20 in
+control logic. Its survivors have not been analysed one by one.
+
+6.5 Limits of the testbench
 ---------------------------
 
 * A lite reset with a transfer in flight is never applied, so the dropped
@@ -707,11 +819,20 @@ blocking lookups (bank 0)     before the clear. The design blocks lookups only s
 * The sender withdraws an unaccepted record when it sees a rollback, which
   the interface specification neither allows nor forbids.
 * ``lite_wstrb`` is always all ones.
-* The burst counts of the way tests assume that a checker fetches no
-  further than three words past an instruction it executes and that the
-  shared cache never prefetches. The interface specification does not rule
-  either out, so a design that did would fail these counts without breaking
-  a stated rule.
+* The burst counts of the way tests and the burst lines of the way sweeps
+  assume that a checker fetches no further than three words past an
+  instruction it executes, that the shared cache never prefetches, and that
+  the branch target buffer never fetches a target that the jump at that
+  address does not have. The interface specification rules none of these
+  out, so a design that did any of them would fail these checks without
+  breaking a stated rule.
+* The sweep sequences are chosen to expose the listed tree faults. A wrong
+  victim between the two lines that tree PLRU may legally evict, which no
+  fill order explains, is seen only where a later lookup depends on it.
+* The invalidate phase of ``cache_ways`` catches an early L0 clear only if
+  the fill is still in progress at the write. That rests on the RTL issuing
+  the fetch far sooner than 400 cycles after the segment closes, which the
+  testbench confirms by requiring a burst outstanding at the write.
 * The full-rate ``PERF`` check takes a 16-entry branch target buffer to
   predict sixteen jumps in consecutive words. The interface specification
   gives the number of entries, not their organization.
@@ -756,6 +877,18 @@ burst bounds, a latency limit one higher, a replay that does not wait
 for its first fill, an aborted segment whose first fetch is always
 taken as certain, and a decoder that takes load funct3 110 as ``lw``).
 
+The cache tests cover the two most recent lines of a set kept after an
+eviction, a lookup refused when the fill order decides it, the L0 in front
+of the shared cache, the fault simulation against the candidate model, the
+fault exposure of the designed sequences, the burst lines in order, a
+followed window refused with a second segment or warm caches, and a fetch
+across an invalidate (an exact count accepted 400 cycles after the close
+and refused after 300). They have been seen to fail on copies of the model
+with a root bit that points to the touched pair, an L0 that always misses,
+no check of the listed lines, a followed window that neither stops at a
+second segment nor needs invalid caches, and every fetch taken as issued
+before the invalidate.
+
 8. Regeneration
 ===============
 
@@ -764,7 +897,7 @@ taken as certain, and a decoder that takes load funct3 110 as ``lw``).
 regenerates every case into a scratch folder and fails if any file differs
 from the repository, and ``--list NAME`` prints one case's entries with
 their notes and its expected events. Generation of all cases takes about
-3 seconds.
+8 seconds.
 
 9. Limits
 =========
