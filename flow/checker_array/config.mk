@@ -40,6 +40,7 @@ export MAX_ROUTING_LAYER   = M7
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY       = 0.50
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/checker_array/fences.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
