@@ -8,6 +8,11 @@ LAYOUT_EXE     ?= /usr/local/bin/laypnr
 PICTURE_EXE    ?= openroad
 SYNTH_THREADS  ?= 6
 LAYOUT_THREADS ?= 8
+
+# The cache is laid out beside the tile, so it takes fewer threads. A
+# level's results repeat only at its own thread count.
+LAYOUT_THREADS_shared_icache ?= 4
+layout_threads = $(or $(LAYOUT_THREADS_$(1)),$(LAYOUT_THREADS))
 SYNTH_EFFORT   ?= medium
 
 # ----------------------------------------------------------------------------
@@ -52,7 +57,7 @@ define layout
 	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
 	  PROJECT_DIR=$(PROJECT_DIR) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) \
-	  NUM_CORES=$(LAYOUT_THREADS) \
+	  NUM_CORES=$(call layout_threads,$(1)) \
 	  -o $(call flow_results,$(1))/1_2_yosys.v \
 	  -o $(call flow_results,$(1))/1_2_yosys.sdc \
 	  $(2)
@@ -63,7 +68,7 @@ endef
 define layout_script
 	cd build/$(1) && LEVEL=$(1) PROJECT_DIR=$(PROJECT_DIR) FLOW_HOME=$(FLOW_HOME) \
 	  MACROS="$(MACROS_$(1))" PARTITIONS="$(PARTITIONS_$(1))" $(3) \
-	  $(LAYOUT_EXE) -exit -no_init -threads $(LAYOUT_THREADS) \
+	  $(LAYOUT_EXE) -exit -no_init -threads $(call layout_threads,$(1)) \
 	  $(PROJECT_DIR)/$(2) > $(notdir $(basename $(2))).log 2>&1 \
 	  || { tail -20 $(notdir $(basename $(2))).log; exit 1; }
 endef
