@@ -48,11 +48,12 @@ early: $(addprefix early-,$(LEVELS))
 ci: $(addprefix check-,$(LEVELS))
 
 # The test command. The sign-off command's function checks run beside the
-# layout, which they do not need.
+# layout, which they do not need, and the two partitions are laid out side
+# by side.
 check: check-model
 	@mkdir -p build
 	$(MAKE) --no-print-directory check-function > build/check-function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory check-layout; layout=$$?; \
+	$(MAKE) --no-print-directory -j3 check-layout; layout=$$?; \
 	wait $$function; function_status=$$?; \
 	cat build/check-function.log; \
 	echo "layout checks: exit $$layout, function checks: exit $$function_status"; \

@@ -14,7 +14,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 set eco_setup [worst_slack -max]
 set eco_hold  [worst_slack -min]
-puts [format "route_eco: routed  setup %.1f ps  hold %.1f ps" $eco_setup $eco_hold]
+set eco_slew  [sta::max_slew_violation_count]
+set eco_load  [sta::max_capacitance_violation_count]
+puts [format "route_eco: routed  setup %.1f ps  hold %.1f ps  %d slew and %d load violations" \
+    $eco_setup $eco_hold $eco_slew $eco_load]
 
 # Each net's pins with their places, to find the nets that the repair
 # touched.
@@ -34,11 +37,17 @@ proc route_eco_pins {} {
     return $pins
 }
 
-if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0} {
+if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0 || $eco_slew > 0 || $eco_load > 0} {
     set before [route_eco_pins]
     set nets_before [llength [[ord::get_db_block] getNets]]
 
     global_route -start_incremental
+
+    # Detours that detailed routing took can leave a net over the slew
+    # limit, which global routing had met.
+    if {$eco_slew > 0 || $eco_load > 0} {
+        repair_design -verbose
+    }
     unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
     repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_last_gasp -verbose
     repair_timing -setup -skip_last_gasp -skip_pin_swap -verbose
@@ -64,6 +73,6 @@ if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
         -or_seed $::env(OR_SEED) -verbose 1
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-    puts [format "route_eco: repaired  setup %.1f ps  hold %.1f ps" \
-        [worst_slack -max] [worst_slack -min]]
+    puts [format "route_eco: repaired  setup %.1f ps  hold %.1f ps  %d slew and %d load violations" \
+        [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
