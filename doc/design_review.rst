@@ -14,7 +14,8 @@ by working concrete cases through it: area and pin counts against the
 floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the hazards of the link protocol. A second reading of the plan
 added the cases S1 to S6. Faults found later, by the protocol models and by
-a reading of the RTL against the specification, are listed as F1 to F6.
+a reading of the RTL against the specification, are listed as F1 to F6,
+and L1 was found in the routed layout.
 Each finding below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. A run named here is one of the top-level testbench runs listed in the
@@ -190,3 +191,21 @@ The findings and their fixes are listed in the following table.
      - Ready's next state uses flops only, and the interface states the
        rule as built.
      - Pipeline model (``broken-pipeline-count-offered`` fails)
+   * - L1
+     - The lite phase pin is sampled on ``clk`` with 680 ps of the 851 ps
+       period outside. Its budget counts from a reference register's clock
+       arrival, which is derated early for hold and late for setup, while
+       the capturing register is derated the other way, with no credit for
+       the shared part of the tree. At a mean insertion of 420 ps at SS
+       (run 31) that costs about 84 ps, and with the register's setup
+       (35.5 ps) and hold, the clock uncertainty and the input path, no
+       delay meets both checks: the repair after routing met hold with
+       three buffers and left setup at -65.6 ps.
+     - serious
+     - None in the design. The trees were rebuilt of SLVT buffers (mean
+       insertion at the top from about 630 to 420 ps), which halved the
+       hold miss of run 26 but did not open a window. Meeting the budget
+       needs a tree of about 250 ps at the top, or a smaller budget on
+       this one pin; both change the plan, so the miss stays listed in
+       the sign-off pending list.
+     - Runs 26, 31 and 32, routed top

@@ -27,22 +27,25 @@ typical-only SRAM views and are estimates until sign-off.
 2. Sizing
 =========
 
-The synthesized cell counts and areas of the two partitions are given in
-the following table. Macro area is counted in the utilization, as sign-off
-counts it.
+The synthesized cell counts and the areas of the two partitions are given
+in the following table. The cell area is that of the placed netlist with
+its scan flops, before the placement repair and without the spare cells.
+Macro area is counted in the utilization, as sign-off counts it.
 
 =============== ======== =========== ========== =========== =========== ==========
 Level           Cells    Registers   Cell area  Macro area  Core        Start util
                                      (um2)      (um2)       (um)        (%)
 =============== ======== =========== ========== =========== =========== ==========
-checker_tile    76,270   15,920      10,706     12,640      192.78 x    62.1
+checker_tile    77,150   15,920      11,743     12,640      204.984 x   61.0
                                                             194.94
-shared_icache   5,494    1,408       524        11,730      94.88 x     59.0
+shared_icache   5,478    1,408       881        11,730      94.88 x     60.7
                                                             218.97
 =============== ======== =========== ========== =========== =========== ==========
 
-The tile's cells average 0.140 um2, as the plan assumed, and its count is
-6% over the 72,000 estimate. The cache holds a fifth of the planned cells,
+The tile's cells average 0.140 um2 before the scan swap, as the plan
+assumed, and its count is 7% over the 72,000 estimate. The scan flops add
+about 1,040 um2, so the tile's core was widened from 192.78 um to keep its
+starting utilization at the 62% target. The cache holds a fifth of the planned cells,
 so its outline is set by its macros and its spine rather than by its logic.
 Inside a partition no signal can cross a macro column, because the SRAMs
 block M1 to M4 and M5 runs north and south. Every net between the logic on
@@ -57,14 +60,14 @@ The cores are whole numbers of sites (0.054 um) and rows (0.27 um), with a
 3.1 Bands
 ---------
 
-Each checker owns a vertical band of 48.2 um, a quarter of the core width.
+Each checker owns a vertical band of 51.25 um, a quarter of the core width.
 Its two 256x128 log macros are stacked on the band's west side, mirrored
 (FN) so that their pins, all on one long edge, face the band's logic, and
 they reach the north edge of the core. Its 256x32 L0 macro stands on the
 band's east side, unmirrored with its pins facing west, back to back with
-the next band's log macros. Between them 23.1 um of rows hold the
+the next band's log macros. Between them 26.17 um of rows hold the
 checker's pipeline, log reader and log writer. Above the L0 macro the band
-widens to 31.5 um.
+widens to 34.53 um.
 
 The band widths are given in the following table.
 
@@ -72,7 +75,7 @@ The band widths are given in the following table.
 Column              Width (um) Contents
 =================== ========== ============================================
 Log macros          16.72      ``u_log_low`` (lower), ``u_log_high`` (upper)
-Logic               23.10      checker, log reader and writer, clock gate
+Logic               26.17      checker, log reader and writer, clock gate
 L0 macro            8.36       ``u_l0.u_data``, lowest 42 um only
 =================== ========== ============================================
 
@@ -91,6 +94,18 @@ The first floorplan left 6.5 um of rows above them at the north edge. The
 placer spread a checker's register file into that strip, over its
 neighbour's log macros, and its nets overflowed the few horizontal tracks
 there, so the strip was given to the spine.
+
+Each checker is fenced into the logic area of its own band for global
+placement, and the rest of the tile into the spine. The netlist is flat,
+so a cell takes the checker of its nearest named register or macro,
+found breadth first over nets of up to 24 pins, and a cell as near to the
+shared logic as to a checker goes with the checker. The fences are taken
+away once global placement ends, so that repair buffers and legalization
+are free. Without them, global placement put thousands of one checker's
+cells in its neighbour's band, and detailed routing had to take their
+nets round the log macro columns through the spine. A single cell left
+free to land over a log macro column was legalized into the next band,
+with the same result.
 
 The global placement target density is 0.70. A high target keeps each
 checker together in its band; at 0.55 the cells spread evenly over every
@@ -156,7 +171,7 @@ rather than straight across the columns.
 5.1 Partitions
 --------------
 
-The die is 441.936 x 646.65 um and its core 439.776 x 644.49 um (8144
+The die is 466.29 x 646.65 um and its core 464.13 x 644.49 um (8595
 sites, 2387 rows), with a margin of 1.08 um. The partitions are placed from
 the south-west corner of the core as given in the following table (x and y
 of the lower-left corner in um, after the snap to the 0.048 um grid of
@@ -166,19 +181,19 @@ their pins).
 Instance        x         y         Orientation  Ports face
 =============== ========= ========= ============ ==========================
 ``u_tile2``     41.088    1.080     MX           record channel (north)
-``u_tile3``     246.912   1.080     MX           record channel (north)
+``u_tile3``     259.152   1.080     MX           record channel (north)
 ``u_tile0``     41.088    209.070   R0           record channel (south)
-``u_tile1``     246.912   209.070   R0           record channel (south)
+``u_tile1``     259.152   209.070   R0           record channel (south)
 ``u_icache``    41.088    417.072   R0           west strip, north pins
 =============== ========= ========= ============ ==========================
 
-The channels are 11.964 um between the tile columns, 11.970 um between
+The channels are 12.000 um between the tile columns, 11.970 um between
 the tile rows (the record channel) and 11.982 um below the cache, within
 the 12 um limit. The west strip is 40 um wide and holds the link capture
 flops, the dispatcher, the retire unit, the fill fabric and, at its south
 end, the AXI4-Lite registers. The record and status stages of every tile
 lie in the record channel. A strip of 8.4 um above the cache holds the
-AXI4 register slices. East of the cache, a region of about 304 x 220 um is
+AXI4 register slices. East of the cache, a region of about 328 x 220 um is
 left empty, to the top's logic and to routing. It is the cost of the tall
 cache, which keeps the cache routable inside its five layers.
 

@@ -53,6 +53,15 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 24   checker_tile    77,150     gds      -1331.4   --       +5.9      4,288    0     --          clean_rebuild
 25   shared_icache   5,476      gds      +26.9     0.0      +6.2      1,948    0     --          clean_rebuild
 26   checker_array   --         gds      -20.0     --       -58.7     93       0     --          clean_rebuild
+27   checker_tile    77,150     grt      -69.8     -85,226  --        3        --    --          fenced_bands
+28   shared_icache   5,478      gds      +27.6     0.0      +10.5     1,346    0     --          fenced_bands
+29   checker_tile    77,150     route    -990.4    --       +6.7      203      0     --          fenced_bands
+30   checker_tile    77,150     gds      +23.6     0.0      +6.2      10       0     --          fenced_bands
+31   checker_array   11,022     gds      -65.5     --       +6.5      31       0     --          top_bumps
+32   checker_array   11,022     gds      -56.1     --       +4.7      7        0     --          top_bumps
+33   shared_icache   5,478      gds      +72.8     0.0      +10.0     3,434    0     --          top_bumps
+34   checker_array   11,022     gds      -25.8     --       +0.2      3,354    0     --          top_bumps
+35   shared_icache   5,478      gds      +72.8     0.0      +14.0     3,434    0     --          signoff_runs
 ==== =============== ========== ======== ========= ======== ========= ======== ===== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
