@@ -78,6 +78,15 @@ name = "fakeram7_64x21"
 # Crossings
 # ----------------------------------------------------------------------------
 
+# The cache drives the fixed AXI4 fields and the low address bits as
+# constants, so its timing view has no arc for them and they look
+# asynchronous at the top's register slice.
+[[crossing]]
+scheme = "static"
+from   = ["u_icache.axi_araddr", "u_icache.axi_arburst", "u_icache.axi_arlen", "u_icache.axi_arsize"]
+to     = ["u_ar_slice.out_data", "u_ar_slice.spare_data"]
+reason = "constant AXI4 read fields of the cache (interface specification, section 2.4)"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "lite_rst_n"]
@@ -89,6 +98,21 @@ scheme = "reset"
 from   = ["rst_n", "lite_rst_n"]
 modes  = ["shift"]
 reason = "the synchronizers are no scan flops, so shift leaves the reset paths as they are"
+
+# ----------------------------------------------------------------------------
+# Fixed and unused AXI4-Lite bits
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["lite_bresp", "lite_rresp"]
+reason = "every AXI4-Lite access completes with OKAY (interface specification, section 2.5)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lite_araddr[0]", "lite_araddr[1]", "lite_awaddr[0]", "lite_awaddr[1]", "lite_wstrb",
+          "lite_wdata[16]", "lite_wdata[17]", "lite_wdata[18]", "lite_wdata[19]", "lite_wdata[20]", "lite_wdata[21]", "lite_wdata[22]", "lite_wdata[23]", "lite_wdata[24]", "lite_wdata[25]", "lite_wdata[26]", "lite_wdata[27]", "lite_wdata[28]", "lite_wdata[29]", "lite_wdata[30]", "lite_wdata[31]"]
+reason = "address bits 1:0 and the write strobes are ignored (interface specification, section 2.5), and no writable register field lies above bit 15 (section 8)"
 
 # ----------------------------------------------------------------------------
 # Scan
