@@ -32,7 +32,7 @@ flow_output  = $(call flow_results,$(1))/$(2)
 
 include tools/equiv/equiv.mk
 
-.PHONY: all ci check model
+.PHONY: all ci check model flat-timing
 .PHONY: $(STAGES) views early
 .PHONY: $(foreach stage,$(STAGES) views early check,$(addprefix $(stage)-,$(LEVELS)))
 
@@ -77,6 +77,11 @@ floorplan-check-%: place-%
 
 model:
 	$(MAKE) -C model/murphi
+
+# Flat timing of the array from each level's whole sign-off run, at SS and
+# FF in both modes (outside continuous integration: about 45 minutes).
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --inputs build/signoff --jobs 2 --threads 2 build/flat_timing
 
 # ----------------------------------------------------------------------------
 # Stages
