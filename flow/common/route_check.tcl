@@ -143,9 +143,16 @@ foreach inst [$block getInsts] {
 if {$unconnected > 10} {
     lappend failures "supply pins without a net: $unconnected in all"
 }
+# A top has no supply pins: sign-off feeds it at the bump points, which
+# this check cannot read, so a net without terminals is a finding of its
+# own, listed under LEVEL_supply_terminals.
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net} message]} {
-        lappend failures "supply $net: $message"
+        if {[string match "*PSM-0025*" $message] || [string match "*does not contain any terminals*" $message]} {
+            lappend failures "terminals $net: $message"
+        } else {
+            lappend failures "supply $net: $message"
+        }
     }
 }
 
@@ -220,6 +227,9 @@ foreach failure $failures {
     set listed 0
     foreach key $pending {
         if {$check ne "" && ($key eq "$level:$check" || [string match "$level:$check:*" $key])} {
+            set listed 1
+        }
+        if {[string match "terminals *" $failure] && $key eq "${level}_supply_terminals"} {
             set listed 1
         }
     }
