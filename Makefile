@@ -174,7 +174,7 @@ build-gds-$(1):
 check-$(1): route-$(1)
 	$(call layout_script,$(1),flow/common/route_check.tcl,STAGE=5_2_route)
 
-early-$(1):
+early-$(1): place-$(1)
 	signoff run signoff/$(1).toml --early build/$(1)/$(1)_placed.def
 endef
 
