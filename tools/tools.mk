@@ -43,7 +43,8 @@ endef
 
 # The flow runs its OpenROAD steps in the layout tool. The synthesized
 # netlist and SDC are copied in as the flow's own synthesis results, and -o
-# keeps the flow from synthesizing again.
+# keeps the flow from synthesizing again. The flow's steps must run in
+# order, so it gets one job whatever the calling make was given.
 flow_results = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
 
 # The repair's price of speed in area: about 1.6% of area for 1% of the
@@ -53,7 +54,7 @@ export PNR_AREA_PER_PERIOD = 20
 export PNR_CLOSE_REACHABLE = 1
 
 define layout
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/$(1)/config.mk \
 	  PROJECT_DIR=$(PROJECT_DIR) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) \
