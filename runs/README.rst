@@ -62,6 +62,7 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 33   shared_icache   5,478      gds      +72.8     0.0      +10.0     3,434    0     --          top_bumps
 34   checker_array   11,022     gds      -25.8     --       +0.2      3,354    0     --          top_bumps
 35   shared_icache   5,478      gds      +72.8     0.0      +14.0     3,434    0     --          signoff_runs
+36   checker_array   11,022     gds      +0.4      --       -32.9     1,157    0     --          signoff_runs
 ==== =============== ========== ======== ========= ======== ========= ======== ===== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -101,3 +102,16 @@ typical-only SRAM views, derated by 10%, and are estimates.
 
 Run 25's cache was also taken through a whole sign-off run; the record
 ``cache_signoff`` gives its result.
+
+Runs 27 to 30 fenced each checker into its band and brought the routed
+tile from -1,331 ps to +23.6 ps (record ``fenced_bands``). From run 27 on,
+the flow reads a layout SDC that leaves the scan enable free, and from run
+28 on every level has spare cells, SLVT clock trees and a repair after
+detailed routing; its hold and setup figures are the ones after that
+repair. Runs 31, 32, 34 and 36 are the top on the fenced tile, with its
+port registers fenced beside their pins from run 32 and the denser grid
+from run 34, and runs 33 and 35 the cache with its denser M5 straps and
+the slew repair (record ``top_bumps``). Runs 30, 35 and 36 are the layouts
+that were signed off (record ``signoff_runs``). From run 30 on, overflow
+is counted over the capacity that the layer reserve leaves; at most one
+edge of each run was short of physical tracks.
