@@ -234,20 +234,26 @@ here.
 --------------
 
 The partitions carry their supply on M1 to M5. Rails on M1 and M2 follow
-the rows, and straps of 0.12 um on M5, 4.32 um apart for each pair, run the
-full core height over the SRAMs. Every SRAM's M4 supply stripes take vias
-where the straps cross them, and every upright macro is crossed by at least
-one pair. The M5 straps are the partition's supply pins, so the top can
-join them from M6 anywhere along their length. The partition's share of
-the IR-drop limit is 0.5%.
+the rows, and straps of 0.12 um on M5 run the full core height over the
+SRAMs, a pair every 4.32 um in the tile and every 2.16 um in the cache.
+Every SRAM's M4 supply stripes take vias where the straps cross them. A
+64x21 tag macro is only 5.5 um wide, so at 4.32 um one pair crossed it and
+its current came through 14 vias (0.83% of drop); at 2.16 um the cache's
+drop is 0.35%. The M5 straps are the partition's supply pins, so the top
+can join them from M6 anywhere along their length. The partition's share
+of the IR-drop limit is 0.5%.
 
 7.2 Top level
 -------------
 
-The top adds M6 straps (0.288 um, 4.32 um pitch) over the whole die, which
-join the partitions' M5 pins, M7 straps (0.544 um, 21.6 um pitch), and an
-M8 and M9 mesh of 1.6 um straps with each rail every 50 um, under the
-bumps. The top's own rows have M1 and M2 rails and M5 straps, which stop at
+The top adds M6 straps (0.288 um, 2.16 um pitch) over the whole die, which
+join the partitions' M5 pins, M7 straps (0.544 um, 5.4 um pitch), and an
+M8 and M9 mesh of 1.6 um straps with a pair every 10 um. The bumps of each
+rail stand 50 um apart, the two rails staggered by 25 um, and each feeds
+the M9 strap of its rail under it at points 4 um apart across its 16 um
+pad, which a script writes into the top's sign-off configuration from this
+grid. With M7 every 21.6 um and the mesh every 50 um, the drop at the top
+was 8.1%. The top's own rows have M1 and M2 rails and M5 straps, which stop at
 the partitions. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and
 the M8 to M9 vias one of 0.114 um, because the default via arrays break
 the deck's V6 spacing and the GDS wires. M8 and M9 have no resistance in
