@@ -1,0 +1,49 @@
+.. ===========================================================================
+.. flat_timing.rst : flat timing of the whole array
+.. ===========================================================================
+
+================================
+Flat timing of the whole array
+================================
+
+The array was timed flat (``make flat-timing``) from the final netlists and
+extracted SPEFs of the whole sign-off runs of runs 30, 35 and 36: 387,078
+leaf cells, the top SDC, propagated clocks and 5% OCV, each partition's
+SPEF read by ``-path`` and joined to the top nets at its pins. Setup is
+judged at SS and hold at SS and FF. The worst slack of each group at SS in
+the func mode is given in the following table (ps).
+
+======================= ======== ========== ======= ======
+Group                   Setup    Endpoints  Hold    Worst
+======================= ======== ========== ======= ======
+Inside the tiles        +31.19   130,744    +20.30  --
+Inside the cache        +90.30   3,969      +34.72  --
+Top to partition        +61.64   1,409      +138.89 --
+Partition to top        +33.17   1,000      +144.52 --
+Inside the top          +6.72    6,320      +23.96  --
+Ports                   -5.58    624        -33.62  yes
+======================= ======== ========== ======= ======
+
+No path runs from one partition to another without a top register. The
+worst paths are these:
+
+.. code-block:: text
+
+   setup  u_tile0/g_slice[3]...f1_pc[2]  -> u_tile0/g_slice[3]...f1_pc[31]        +31.19
+   setup  log_data[27] (input)            -> u_dispatcher.capture_data[27]         -5.58
+   hold   lite_phase (input)              -> u_lite_clocking.phase_q               -33.62
+
+Inside the levels, flat timing agrees with each level's own run (tile
++31.2 ps, cache +90.3 ps). The port budgets count from the mean clock
+arrival over every register of the array here, and the reference register
+that the SDC's helper chose lies in a tile (482 ps at SS), where the top's
+own run took a top register (about 437 ps), so flat port slack is shifted:
+the link inputs, which meet setup in the top's own run, miss by 5.6 ps
+here. The lite phase pin misses hold in both (design review, finding L1).
+The clock reaches every register of the array between 401 and 502 ps at
+SS. Three endpoints are bounded by a maximum delay alone: the reset
+synchronizers' first stages.
+
+The shift mode meets setup everywhere at SS (+752.9 ps at the ports) and
+has the same hold figures as the func mode. The run took 18 minutes a case
+on two threads, about 7 GB each.
