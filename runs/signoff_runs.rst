@@ -17,7 +17,7 @@ Level           Verdict    Failing or open checks                     Run
 =============== ========== ========================================== ==================
 shared_icache   PASS       none                                       35
 checker_tile    FAIL       rtl (tool: register pairing by name)       30
-checker_array   OPEN       slack (hold on lite_phase, finding L1)   36
+checker_array   OPEN       slack (hold on lite_phase, finding L1)     36
 =============== ========== ========================================== ==================
 
 Cache
