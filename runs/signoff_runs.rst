@@ -17,7 +17,7 @@ Level           Verdict    Failing or open checks                     Run
 =============== ========== ========================================== ==================
 shared_icache   PASS       none                                       35
 checker_tile    FAIL       rtl (tool: register pairing by name)       30
-checker_array   OPEN       slack (hold on lite_phase, finding L1)     36
+checker_array   FAIL       lvs (2 shorts), slack open (finding L1)    36
 =============== ========== ========================================== ==================
 
 Cache
@@ -105,8 +105,18 @@ complete run's items are these:
    PASS  ir           2 of 2 items passed
    PASS  gatesim      24 of 24 items passed
    PASS  routing      5 of 5 items passed
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 2 shorts: _03897_ to _03901_ to _03902_ to _03903_,
+                _03898_ to _03899_ to _03900_ to _03904_
 
 Setup slack is +1.4 ps at SS in the func mode; hold misses on the lite
 phase pin alone, by 34.0 ps at SS and 26.9 ps at FF, in both modes (design
 review, finding L1), which the pending list holds open. The drop from the
 bump points is 1.66% on VDD and 1.49% on VSS (limit 2.0%).
+
+LVS found two shorts between top nets. The nets are the cache's constant
+AXI4 outputs (``axi_arburst``, ``axi_arlen`` and ``axi_arsize`` bits), and
+inside the cache all bits of one value hang on one shared tie cell, so the
+cache's GDS joins what the top's netlist keeps apart. Each constant output
+of the cache needs a tie cell of its own; that needs the cache and the top
+laid out again, and is listed in the pending list.
