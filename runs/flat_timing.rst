@@ -44,6 +44,19 @@ The clock reaches every register of the array between 401 and 502 ps at
 SS. Three endpoints are bounded by a maximum delay alone: the reset
 synchronizers' first stages.
 
-The shift mode meets setup everywhere at SS (+752.9 ps at the ports) and
-has the same hold figures as the func mode. The run took 18 minutes a case
-on two threads, about 7 GB each.
+At FF, hold is met inside the tiles (+6.11 ps), the cache (+13.71 ps), the
+top (+8.20 ps) and across the partition pins (+54.20 ps and more), and the
+lite phase pin misses by 19.85 ps. The shift mode meets setup everywhere
+(+752.9 ps at the ports at SS) and has the same hold figures as the func
+mode. The verdict of each case is given in the following table (ps).
+
+=============== ========= ========= ========= =========
+Case            SS func   SS shift  FF func   FF shift
+=============== ========= ========= ========= =========
+Setup WNS       -5.58     +752.89   +57.11    +805.97
+Hold WNS        -33.62    -33.62    -19.85    -19.85
+=============== ========= ========= ========= =========
+
+Setup at FF is shown only. Every case linked all 387,078 cells and
+annotated every driver with a load. Each case took 16 to 18 minutes on
+two threads and about 7.1 GB.
