@@ -47,6 +47,10 @@ FIRST_USE = {
     "TNS_END_PERCENT": "place",
     "ROUTING_LAYER_ADJUSTMENT": "grt",
     "FUNCTIONAL_SDC": "cts",
+    "GLOBAL_PLACE_POST_TCL": "place",
+    "TIE_OUTPUTS_TCL": "place",
+    "ROUTE_ECO_HOLD_MARGIN": "route",
+    "ROUTE_ECO_DRC_CALLS": "route",
     "SKIP_REPORT_METRICS": None,
 }
 

@@ -37,6 +37,9 @@ proc route_eco_pins {} {
     return $pins
 }
 
+# The violations of the last detailed route, in its own report.
+set eco_report $::env(REPORTS_DIR)/5_route_drc.rpt
+
 if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0 || $eco_slew > 0 || $eco_load > 0} {
     set before [route_eco_pins]
     set nets_before [llength [[ord::get_db_block] getNets]]
@@ -70,9 +73,42 @@ if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0 || $eco_slew > 0
     puts "route_eco: $touched nets to route again"
     global_route -end_incremental
 
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
-        -or_seed $::env(OR_SEED) -verbose 1
+    set eco_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+    detailed_route -output_drc $eco_report -or_seed $::env(OR_SEED) -verbose 1
     extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     puts [format "route_eco: repaired  setup %.1f ps  hold %.1f ps  %d slew and %d load violations" \
         [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# ----------------------------------------------------------------------------
+# Last violations
+# ----------------------------------------------------------------------------
+
+# A detailed route that stops with violations goes on from its own wires
+# when it is called again, and may then clear them. The routed database is
+# held to none, so up to ROUTE_ECO_DRC_CALLS more calls are made while the
+# last report lists any; what is left is for the route check to fail on.
+proc route_eco_violations {report} {
+    if {![file exists $report]} {
+        error "route_eco: no violation report $report"
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
+set eco_violations [route_eco_violations $eco_report]
+set eco_calls 0
+while {$eco_violations > 0 && $eco_calls < $::env(ROUTE_ECO_DRC_CALLS)} {
+    incr eco_calls
+    puts "route_eco: $eco_violations router violations left, detailed route call $eco_calls"
+    set eco_report $::env(REPORTS_DIR)/5_route_eco_drc_$eco_calls.rpt
+    detailed_route -output_drc $eco_report -or_seed $::env(OR_SEED) -verbose 1
+    set eco_violations [route_eco_violations $eco_report]
+}
+if {$eco_calls > 0} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    puts [format "route_eco: after %d more calls  %d violations  setup %.1f ps  hold %.1f ps" \
+        $eco_calls $eco_violations [worst_slack -max] [worst_slack -min]]
 }
