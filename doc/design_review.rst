@@ -207,5 +207,12 @@ The findings and their fixes are listed in the following table.
        hold miss of run 26 but did not open a window. Meeting the budget
        needs a tree of about 250 ps at the top, or a smaller budget on
        this one pin; both change the plan, so the miss stays listed in
-       the sign-off pending list.
-     - Runs 26, 31 and 32, routed top
+       the sign-off pending list. Clocking the capture register ahead of
+       the tree (useful skew) was weighed on the paths of run 36 and not
+       built: at SS the setup and hold slacks of this pin add up to about
+       8 ps whatever the register's clock arrival, and the FF hold miss
+       (-26.9 ps) needs the register about 40 ps (SS) ahead of the mean
+       arrival with an SLVT scan flop, against the port-skew limit of
+       42.55 ps (5% of the period), which leaves about 2 ps for every
+       other change of the routed layout.
+     - Runs 26, 31, 32 and 36, routed top
