@@ -5,7 +5,9 @@
 # The last hold and setup misses show only with extracted wires: the port
 # budgets move with the routed tree, and detours lengthen some nets. They
 # are repaired here, on the routed database, and only the nets whose pins
-# changed or moved are routed again.
+# changed or moved are routed again. A level that sets TIE_OUTPUTS_TCL
+# gets a tie cell for each constant output in the same step, so that the
+# placement and routing around them stay as they were.
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNCTIONAL_SDC)
@@ -32,6 +34,9 @@ proc route_eco_pins {} {
             set inst [$iterm getInst]
             lappend entry "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]"
         }
+        foreach bterm [$net getBTerms] {
+            lappend entry "port [$bterm getName]"
+        }
         dict set pins [$net getName] [lsort $entry]
     }
     return $pins
@@ -40,20 +45,30 @@ proc route_eco_pins {} {
 # The violations of the last detailed route, in its own report.
 set eco_report $::env(REPORTS_DIR)/5_route_drc.rpt
 
-if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0 || $eco_slew > 0 || $eco_load > 0} {
+set eco_ties [expr {[info exists ::env(TIE_OUTPUTS_TCL)] && $::env(TIE_OUTPUTS_TCL) ne ""}]
+set eco_timing [expr {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0 || $eco_slew > 0 || $eco_load > 0}]
+if {$eco_ties || $eco_timing} {
     set before [route_eco_pins]
     set nets_before [llength [[ord::get_db_block] getNets]]
 
     global_route -start_incremental
+
+    # A net that lost ports keeps its wires to their pins, so it is routed
+    # again too: the pin lists above name the ports.
+    if {$eco_ties} {
+        source $::env(TIE_OUTPUTS_TCL)
+    }
 
     # Detours that detailed routing took can leave a net over the slew
     # limit, which global routing had met.
     if {$eco_slew > 0 || $eco_load > 0} {
         repair_design -verbose
     }
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-    repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_last_gasp -verbose
-    repair_timing -setup -skip_last_gasp -skip_pin_swap -verbose
+    if {$eco_timing} {
+        unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+        repair_timing -hold -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) -skip_last_gasp -verbose
+        repair_timing -setup -skip_last_gasp -skip_pin_swap -verbose
+    }
     detailed_placement
     check_placement -verbose
 
@@ -64,6 +79,9 @@ if {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0 || $eco_slew > 0
             continue
         }
         set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire

@@ -43,21 +43,18 @@ export MAX_ROUTING_LAYER   = M5
 
 export PLACE_DENSITY       = 0.60
 
-# Global placement removes synthesis's output buffers, which leaves the
-# constant outputs on shared tie nets: one port's net inside this level
-# would be several nets at the level above, a short in its layout-versus-
-# schematic. Each constant output gets a tie cell of its own before the
-# common steps after global placement.
-export GLOBAL_PLACE_POST_TCL := $(POST_GLOBAL_PLACE_TCL)
-export TIE_OUTPUTS_TCL        = $(FLOW_DIR)/common/tie_outputs.tcl
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/common/global_place_ties.tcl
-
 # Nets between bands are led through the spine before detailed placement.
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/spine_buffers.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# The flow leaves the constant outputs on shared tie nets, so that ports
+# which are one net inside this level are several nets at the level above,
+# a short in its layout-versus-schematic. The routing ECO step gives each
+# constant output a tie cell of its own and routes only those nets.
+export TIE_OUTPUTS_TCL = $(FLOW_DIR)/common/tie_outputs.tcl
 
 # Global routing ends with a little overflow (under 0.2% of the demand, at
 # the foot of the bands), which detailed routing clears. The global route

@@ -72,32 +72,6 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-# Gaps between stacked data macros
-# ----------------------------------------------------------------------------
-
-# The 2.16 um between the two data macros of a column leave M2 to M4 free,
-# and the router took that gap as a short cut between the bands for nets
-# that repair had drawn across a column: in the first layout with a tie
-# cell per constant output, the gap of bank 0's east column held every one
-# of the 18 violations that detailed routing left, and global routing's
-# tightest spot (140% of capacity) lay in the gap of bank 1's east column.
-# Signals between the bands belong in the spine, so the gaps are blocked
-# on the macros' layers, across each column's width.
-set tech [[ord::get_db] getTech]
-set gap_y0 [expr {round(($data_y + $data_h) * $dbu)}]
-set gap_y1 [expr {round(($data_y + $data_h + $stack_gap) * $dbu)}]
-foreach left $band_left band_w $band_widths {
-    foreach column_x [list $left [expr {$left + $data_w + $band_w}]] {
-        set x0 [expr {round($column_x * $dbu)}]
-        set x1 [expr {round(($column_x + $data_w) * $dbu)}]
-        foreach layer {M2 M3 M4} {
-            odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $gap_y0 $x1 $gap_y1
-        }
-        puts "macros: stack gap of the column at [format %.3f $column_x] blocked on M2 to M4"
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Pockets under the columns
 # ----------------------------------------------------------------------------
 
