@@ -23,47 +23,51 @@ records named in the last column explain the runs that decided something.
 
 The runs are listed in the following table.
 
-==== =============== ========== ======== ========= ======== ========= ======== ===== =========== ======================
-Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow DRC   Area (um2)  Record
+==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
+Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow DRC    Area (um2)  Record
                      (synth)
-==== =============== ========== ======== ========= ======== ========= ======== ===== =========== ======================
-1    shared_icache   5,457      place    -46.3     -54.1    -3.7      --       --    12,776      cache_fill_outputs
-2    checker_tile    76,148     place    +4.8      0.0      +4.6      --       --    24,082      first_synthesis
-3    shared_icache   5,494      repair   +103.8    0.0      +16.1     --       --    12,783      cache_fill_outputs
-4    checker_tile    76,577     repair   +37.1     0.0      +19.2     --       --    23,943
-5    checker_tile    76,270     repair   +22.9     0.0      +16.2     --       --    23,927      early_signoff
-6    checker_array   8,549      repair   +35.7     0.0      +12.6     --       --    175,068     top_standin
-7    shared_icache   5,494      repair   +71.5     0.0      +19.1     --       --    12,880      top_standin
-8    checker_tile    76,270     repair   +29.3     0.0      +20.2     --       --    25,156
-9    checker_array   11,022     repair   +26.8     0.0      +16.9     --       --    175,530     top_real_rtl
-10   checker_tile    76,270     grt      +4.3      0.0      +6.2      3,899    --    --          partition_routing
-11   shared_icache   5,494      grt      +3.3      0.0      --        38,981   --    --          partition_routing
-12   shared_icache   5,494      grt      -490.8    --       --        16,240   --    --          clock_trees
-13   shared_icache   5,494      grt      +41.7     0.0      --        1,145    --    --          partition_routing
-14   checker_tile    77,163     grt      +18.7     0.0      --        2,474    --    --          partition_routing
-15   shared_icache   5,494      route    -285.2    --       +3.8      681      2     --          partition_routing
-16   shared_icache   5,494      gds      +38.3     0.0      +3.5      2,035    0     12,954      clock_trees
-17   shared_icache   5,494      gds      +2.9      0.0      +5.3      1,790    0     12,938      clock_trees
-18   shared_icache   5,494      gds      +26.1     0.0      +6.2      1,948    0     12,940      clock_trees
-19   checker_tile    77,163     gds      -1337.4   -377,344 +5.9      4,288    0     25,624      partition_routing
-20   checker_array   11,022     gds      -13.0     -143.4   -67.3     4        0     177,012     top_routed
-21   shared_icache   5,494      gds      +26.1     0.0      +6.2      1,948    0     12,940      clock_trees
-22   checker_tile    77,163     route    --        --       --        5,186    1,581 --          partition_routing
-23   checker_tile    77,163     route    -1173.4   -334,243 +5.9      4,288    --    --          partition_routing
-24   checker_tile    77,150     gds      -1331.4   --       +5.9      4,288    0     --          clean_rebuild
-25   shared_icache   5,476      gds      +26.9     0.0      +6.2      1,948    0     --          clean_rebuild
-26   checker_array   --         gds      -20.0     --       -58.7     93       0     --          clean_rebuild
-27   checker_tile    77,150     grt      -69.8     -85,226  --        3        --    --          fenced_bands
-28   shared_icache   5,478      gds      +27.6     0.0      +10.5     1,346    0     --          fenced_bands
-29   checker_tile    77,150     route    -990.4    --       +6.7      203      0     --          fenced_bands
-30   checker_tile    77,150     gds      +23.6     0.0      +6.2      10       0     --          fenced_bands
-31   checker_array   11,022     gds      -65.5     --       +6.5      31       0     --          top_bumps
-32   checker_array   11,022     gds      -56.1     --       +4.7      7        0     --          top_bumps
-33   shared_icache   5,478      gds      +72.8     0.0      +10.0     3,434    0     --          top_bumps
-34   checker_array   11,022     gds      -25.8     --       +0.2      3,354    0     --          top_bumps
-35   shared_icache   5,478      gds      +72.8     0.0      +14.0     3,434    0     --          signoff_runs
-36   checker_array   11,022     gds      +0.4      --       -32.9     1,157    0     --          signoff_runs
-==== =============== ========== ======== ========= ======== ========= ======== ===== =========== ======================
+==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
+1    shared_icache   5,457      place    -46.3     -54.1    -3.7      --       --     12,776      cache_fill_outputs
+2    checker_tile    76,148     place    +4.8      0.0      +4.6      --       --     24,082      first_synthesis
+3    shared_icache   5,494      repair   +103.8    0.0      +16.1     --       --     12,783      cache_fill_outputs
+4    checker_tile    76,577     repair   +37.1     0.0      +19.2     --       --     23,943
+5    checker_tile    76,270     repair   +22.9     0.0      +16.2     --       --     23,927      early_signoff
+6    checker_array   8,549      repair   +35.7     0.0      +12.6     --       --     175,068     top_standin
+7    shared_icache   5,494      repair   +71.5     0.0      +19.1     --       --     12,880      top_standin
+8    checker_tile    76,270     repair   +29.3     0.0      +20.2     --       --     25,156
+9    checker_array   11,022     repair   +26.8     0.0      +16.9     --       --     175,530     top_real_rtl
+10   checker_tile    76,270     grt      +4.3      0.0      +6.2      3,899    --     --          partition_routing
+11   shared_icache   5,494      grt      +3.3      0.0      --        38,981   --     --          partition_routing
+12   shared_icache   5,494      grt      -490.8    --       --        16,240   --     --          clock_trees
+13   shared_icache   5,494      grt      +41.7     0.0      --        1,145    --     --          partition_routing
+14   checker_tile    77,163     grt      +18.7     0.0      --        2,474    --     --          partition_routing
+15   shared_icache   5,494      route    -285.2    --       +3.8      681      2      --          partition_routing
+16   shared_icache   5,494      gds      +38.3     0.0      +3.5      2,035    0      12,954      clock_trees
+17   shared_icache   5,494      gds      +2.9      0.0      +5.3      1,790    0      12,938      clock_trees
+18   shared_icache   5,494      gds      +26.1     0.0      +6.2      1,948    0      12,940      clock_trees
+19   checker_tile    77,163     gds      -1337.4   -377,344 +5.9      4,288    0      25,624      partition_routing
+20   checker_array   11,022     gds      -13.0     -143.4   -67.3     4        0      177,012     top_routed
+21   shared_icache   5,494      gds      +26.1     0.0      +6.2      1,948    0      12,940      clock_trees
+22   checker_tile    77,163     route    --        --       --        5,186    1,581  --          partition_routing
+23   checker_tile    77,163     route    -1173.4   -334,243 +5.9      4,288    --     --          partition_routing
+24   checker_tile    77,150     gds      -1331.4   --       +5.9      4,288    0      --          clean_rebuild
+25   shared_icache   5,476      gds      +26.9     0.0      +6.2      1,948    0      --          clean_rebuild
+26   checker_array   --         gds      -20.0     --       -58.7     93       0      --          clean_rebuild
+27   checker_tile    77,150     grt      -69.8     -85,226  --        3        --     --          fenced_bands
+28   shared_icache   5,478      gds      +27.6     0.0      +10.5     1,346    0      --          fenced_bands
+29   checker_tile    77,150     route    -990.4    --       +6.7      203      0      --          fenced_bands
+30   checker_tile    77,150     gds      +23.6     0.0      +6.2      10       0      --          fenced_bands
+31   checker_array   11,022     gds      -65.5     --       +6.5      31       0      --          top_bumps
+32   checker_array   11,022     gds      -56.1     --       +4.7      7        0      --          top_bumps
+33   shared_icache   5,478      gds      +72.8     0.0      +10.0     3,434    0      --          top_bumps
+34   checker_array   11,022     gds      -25.8     --       +0.2      3,354    0      --          top_bumps
+35   shared_icache   5,478      gds      +72.8     0.0      +14.0     3,434    0      --          signoff_runs
+36   checker_array   11,022     gds      +0.4      --       -32.9     1,157    0      --          signoff_runs
+37   shared_icache   5,478      route    +55.5     0.0      +12.2     4,180    18     --          tie_cells
+38   shared_icache   5,478      route    -260.4    --       +10.0     4,498    16,349 --          tie_cells
+39   shared_icache   5,478      gds      +72.6     0.0      +14.0     3,434    0      --          tie_cells
+40   checker_array   11,022     gds      +5.3      --       -32.3     1,983    0      --          tie_cells
+==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
 flow's timing repair of the placed design. Runs 6 to 8 also swapped every
@@ -115,3 +119,11 @@ the slew repair (record ``top_bumps``). Runs 30, 35 and 36 are the layouts
 that were signed off (record ``signoff_runs``). From run 30 on, overflow
 is counted over the capacity that the layer reserve leaves; at most one
 edge of each run was short of physical tracks.
+
+Runs 37 to 39 give each constant output of the cache a tie cell of its
+own, which the top's LVS in run 36 asked for: after global placement (run
+37), with the gaps between stacked data macros blocked as well (run 38),
+and in the routing ECO step (run 39), which kept run 35's layout. Run 40
+is the top on run 39's cache, with its own constant outputs split the same
+way (record ``tie_cells``). Runs 30, 39 and 40 are the layouts of the
+second whole sign-off runs (record ``signoff_runs``).

@@ -19,7 +19,7 @@ shared_icache,bench_checker_ipc_pct,100
 shared_icache,bench_cycles,7370
 shared_icache,bench_link_rate_pct,100
 shared_icache,bench_rollback_latency_cycles,5
-shared_icache,cell_area_um2,1160.92
+shared_icache,cell_area_um2,1161.66
 shared_icache,core_area_um2,20775.4
 shared_icache,die_area_um2,21115.6
 shared_icache,excepted_endpoints,0
@@ -30,4 +30,4 @@ shared_icache,power_mw,84.1766
 shared_icache,setup_slack_ns,0.090301
 shared_icache,synth_cells,5478
 shared_icache,timed_endpoints,8920
-shared_icache,wire_length_um,230528
+shared_icache,wire_length_um,230522

@@ -6,6 +6,9 @@
 Whole sign-off runs of the first pass
 =====================================
 
+First runs
+==========
+
 Each level was taken through a whole sign-off run, in the func and shift
 modes at every corner, on the layouts of runs 30 (tile), 35 (cache) and 36
 (top), partitions first. Each run was made with ``--record``, which wrote
@@ -21,7 +24,7 @@ checker_array   FAIL       lvs (2 shorts), slack open (finding L1)    36
 =============== ========== ========================================== ==================
 
 Cache
-=====
+-----
 
 The cache passed every check, among them slack, electrical, IR, DRC, LVS,
 equivalence, crossings, gate-level simulation and mutants:
@@ -46,7 +49,7 @@ slew of two nets that detailed routing had detoured (407 ps against 320),
 which the repair after detailed routing now fixes (run 35).
 
 Tile
-====
+----
 
 The tile passed 26 checks and failed one, ``rtl``, whose row was then
 added to the pending list with a reason that starts with ``tool:``:
@@ -82,7 +85,7 @@ were caught (15 of 20 in control); the power on the workload is 64.0 mW,
 42.7 mW of it in the SRAMs.
 
 Top
-===
+---
 
 The top's first whole run stopped on two configuration faults, which were
 fixed and the run repeated: the cache's constant AXI4 fields crossed into
@@ -90,7 +93,7 @@ the top's register slice unlisted (they have no arc in the cache's timing
 view), and the AXI4-Lite response codes and ignored input bits were not
 listed as constant or unread. A later run was ended by the machine's
 memory limit while another level's run and the flat timing shared it. The
-complete run's items are these:
+last run's items are these:
 
 .. code-block:: text
 
@@ -120,3 +123,76 @@ inside the cache all bits of one value hang on one shared tie cell, so the
 cache's GDS joins what the top's netlist keeps apart. Each constant output
 of the cache needs a tie cell of its own; that needs the cache and the top
 laid out again, and is listed in the pending list.
+
+That run was stopped before its ``drc``, ``levels`` and ``record``
+checks had reported, so its verdict was not printed.
+
+Second runs
+===========
+
+The tile's layout (run 30) was taken through a whole run again with its
+``rtl`` row in the pending list, and the cache and the top were laid out
+again with a tie cell for each constant output (runs 39 and 40, record
+``tie_cells``) and run whole, each with ``--record``. The verdicts are
+given in the following table.
+
+=============== ========== ============================================== ======
+Level           Verdict    Failing or open checks                         Run
+=============== ========== ============================================== ======
+checker_tile    OPEN       rtl (tool item, same figures as before)        30
+shared_icache   PASS       none                                           39
+checker_array   not given  slack open (finding L1); lvs failed on a stale 40
+                           pending row; drc, levels and record unreported
+=============== ========== ============================================== ======
+
+.. code-block:: text
+
+   SIGNOFF OPEN checker_tile (not signed off): 26 passed; open: rtl; not applicable: frozen,
+     antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS shared_icache: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+     goals, faults, record
+
+The tile's and the cache's figures equal those of the first runs: tile
+setup +31.2 ps at SS, hold +6.1 ps at FF, drop 0.293%, skew 20.0 ps,
+insertion 281 ps, power 64.0 mW, 27 of 30 mutants (15 of 20 in control);
+cache setup +90.3 ps, hold +13.7 ps at FF, drop 0.354%, skew 28.2 ps,
+insertion 216.6 ps, 29 of 30 mutants (17 of 20). The cache's structure
+check now lists 19 constant outputs, each on a tie cell of its own.
+
+The top's run reported these checks before the record was written:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    5 of 5 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        30 of 36 items passed
+           fail hold/func/SS: -0.035155 ns (at least 0), lite_phase to u_lite_clocking.phase_q$_DFF_P_/D;
+                1 of 9233 endpoints miss
+           fail hold/func/FF: -0.033193 ns (at least 0), lite_phase to u_lite_clocking.phase_q$_DFF_P_/D
+   PASS  clocks       16 of 16 items passed
+   PASS  power        3 of 3 items passed
+           note: each checker_tile counts with the 64.04 mW of its own run
+           note: each shared_icache counts with the 84.18 mW of its own run
+   PASS  ir           2 of 2 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  routing      5 of 5 items passed
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row checker_array:lvs: remove the row
+
+The two shorts through the cache are gone: every item of the LVS
+comparison passed, and the check failed only because the pending list
+still held the row for those shorts when the run started; the row has
+been removed. Setup passes at every corner; hold misses on the lite phase
+pin alone, by 35.2 ps at SS and 33.2 ps at FF (finding L1). The drop from
+the bump points is 1.73% on VDD and 1.53% on VSS (limit 2.0%), now with
+each tile's power taken from its own run. The ``drc`` check had written
+611 windows of the top's GDS and finished 187 of them after about 80
+minutes on six cores, so it would have needed about three hours more;
+the run's ``levels`` and ``record`` checks come after it. A second whole
+run, started with the stale row removed, was stopped after its first 35
+minutes for the same reason. The levels check cannot pass in any case
+while the tile's run is OPEN.
