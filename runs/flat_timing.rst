@@ -60,3 +60,38 @@ Hold WNS        -33.62    -33.62    -19.85    -19.85
 Setup at FF is shown only. Every case linked all 387,078 cells and
 annotated every driver with a load. Each case took 16 to 18 minutes on
 two threads and about 7.1 GB.
+
+Second flat run
+===============
+
+The same script was run again on the second whole sign-off runs, whose
+layouts are runs 30 (tile), 39 (cache, a tie cell for each constant
+output) and 40 (top): 387,419 leaf cells. No top net is now joined to
+more than one partition port. The worst slack of each group at SS in the
+func mode, and at FF for hold, is given in the following table (ps).
+
+======================= ======== ========== ========= =========
+Group                   Setup    Endpoints  Hold (SS) Hold (FF)
+======================= ======== ========== ========= =========
+Inside the tiles        +31.19   130,744    +20.30    +6.11
+Inside the cache        +90.30   3,969      +34.72    +13.71
+Top to partition        +28.73   1,409      +93.32    +32.88
+Partition to top        +17.25   1,003      +129.19   +57.72
+Inside the top          +16.48   6,316      +26.64    +8.92
+Ports                   -7.88    625        -17.96    -21.79
+======================= ======== ========== ========= =========
+
+.. code-block:: text
+
+   setup  lite_phase (input)      -> u_lite_clocking.phase_q        -7.88
+   setup  log_data[63] (input)    -> u_dispatcher.capture_data[63]  -5.45
+   hold   lite_phase (input)      -> u_lite_clocking.phase_q       -17.96 (SS), -21.79 (FF)
+
+The port budgets count here from a tile register (472.38 ps at SS, 314.72
+ps at FF), where the top's own run counts from a top register, so the
+port slack is shifted as before: the lite phase pin, which meets setup in
+the top's own run, misses it flat by 7.9 ps, and some link inputs miss by
+up to 5.5 ps (51.3 ps of negative setup slack in all). The shift mode
+meets setup (+736.2 ps at the ports at SS) and has the same hold figures.
+The run exits with an error because slack is negative. Each case took 15
+to 19 minutes on two threads and about 7.1 GB.
