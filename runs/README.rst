@@ -127,3 +127,9 @@ and in the routing ECO step (run 39), which kept run 35's layout. Run 40
 is the top on run 39's cache, with its own constant outputs split the same
 way (record ``tie_cells``). Runs 30, 39 and 40 are the layouts of the
 second whole sign-off runs (record ``signoff_runs``).
+
+The layouts of runs 30, 39 and 40 were built again from the committed
+scripts in an empty build folder on a new machine (``make gds views``, 16
+minutes for the three levels), and their third whole sign-off runs gave the
+same setup, hold and power figures to the last digit (record
+``signoff_runs``, third runs).

@@ -196,3 +196,79 @@ the run's ``levels`` and ``record`` checks come after it. A second whole
 run, started with the stale row removed, was stopped after its first 35
 minutes for the same reason. The levels check cannot pass in any case
 while the tile's run is OPEN.
+
+Third runs
+==========
+
+The layouts of runs 30 (tile), 39 (cache) and 40 (top) were built again
+from the committed scripts with ``make gds views`` in an empty build
+folder on a new machine, and each level was taken through a whole run
+again with ``--record``: the tile (``-j 4``) and the cache (``-j 3``) side
+by side, then the top (``-j 12``) once both had ended, so that its power,
+IR and levels checks read the partitions' own runs. The partitions'
+figures written to ``runs/signoff.csv`` are the same as the second runs'
+to the last digit, and so are the top's slack, setup and hold, so the
+rebuilt layouts time as before. The top's run is the first to reach its
+``drc``, ``levels`` and ``record`` checks; it wrote the top's figures to
+``runs/signoff.csv``. An earlier attempt at these runs, on another
+machine, gave the same partition figures and verdicts but was cut off
+when that machine was shut down during the top's ``drc`` check. The
+verdicts are given in the following table.
+
+=============== ========== ============================================== ======
+Level           Verdict    Failing or open checks                         Run
+=============== ========== ============================================== ======
+checker_tile    OPEN       rtl (tool item, same figures as before)        30
+shared_icache   PASS       none                                           39
+checker_array   OPEN       slack (hold on lite_phase, finding L1);        40
+                           levels (the tile's run is OPEN)
+=============== ========== ============================================== ======
+
+.. code-block:: text
+
+   SIGNOFF OPEN checker_tile (not signed off): 26 passed; open: rtl; not applicable: frozen,
+     antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS shared_icache: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
+     goals, faults, record
+   SIGNOFF OPEN checker_array (not signed off): 27 passed; open: slack, levels; not applicable:
+     frozen, antenna, rebuilt, faults, record
+
+The top's checks after routing reported these items:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 1.727 % (at most 2), 12.1 mV at u_icache (89.76, 527.097)
+           drop/VSS: 1.5346 % (at most 2), 10.7 mV at u_icache (89.568, 527.097)
+   PASS  routing      5 of 5 items passed
+           opens: 0 of 23600 signal nets open; rules: 0 violations; shorts: 0 shorts
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 5395 s
+           note: the deck ran on 611 of the die's 3055 windows; --seed draws others
+           note: 616757 markers lie in 15 rules that stock blocks break too, and are not judged
+   OPEN  levels       1 of 2 items passed
+           fail checker_tile: build/signoff/checker_tile/report.json says OPEN [open: listed at
+                the block's level]
+   PASS  goals        3 of 3 items passed
+   figures: ... power_mw=350.21 period_ns=0.851 setup_slack_ns=0.011204
+            hold_slack_ns=-0.035155 timed_endpoints=18704 exceptions=6 excepted_endpoints=12
+
+The top's slack check is open on the lite phase pin alone, by 35.2 ps at
+SS, 34.7 ps at TT and 33.2 ps at FF, in both modes, under its pending row
+(finding L1); setup passes at every corner (+11.2 ps at SS). Its power
+check counted each tile at the 64.04 mW and the cache at the 84.18 mW of
+their own runs, 350.21 mW in all, and the drop from the bump points is
+1.73% on VDD and 1.53% on VSS (limit 2.0%). The levels check is open
+because the tile's run is OPEN on its ``rtl`` tool item; it passes for the
+cache. The DRC deck ran on 611 windows, a fifth of the die, as the command
+draws them; the other windows were not checked. The tile's run took 60
+minutes on four cores, the cache's 17 on three and the top's 90 on
+twelve.
+
+The tile's ``rtl`` check was tried again, as a tool item, and gave the
+same 2,292 differing and 384 unpartnered registers. Its register list
+also names the branch target buffer's ``tags``, declared with a low index
+above 0 too: in each entry of each checker, bits 12 to 15 of the netlist's
+tag and bits 30 and 31 of its target have no partner, nor have bits 0 to 3
+of the RTL's tag and bits 0 and 1 of its target (6 bits, 16 entries and 4
+checkers: the 384 on each side).
