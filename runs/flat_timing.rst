@@ -95,3 +95,16 @@ up to 5.5 ps (51.3 ps of negative setup slack in all). The shift mode
 meets setup (+736.2 ps at the ports at SS) and has the same hold figures.
 The run exits with an error because slack is negative. Each case took 15
 to 19 minutes on two threads and about 7.1 GB.
+
+Third flat run
+==============
+
+The script was run again (``make flat-timing``) on the third whole
+sign-off runs, whose layouts were built again from the committed scripts
+in an empty build folder on a new machine (runs 30, 39 and 40). Every
+figure of the table above came out the same, setup -7.88 ps at the ports
+(TNS -51.27 ps) and +16.48 ps inside the top at SS, hold -17.96 ps (SS)
+and -21.79 ps (FF) at the lite phase pin and +6.11 ps inside the tiles at
+FF, and the run again exited with an error because slack is negative.
+Each case took 500 to 532 seconds on two threads and about 7.1 GB, with
+two cases at a time and nothing else running.
