@@ -50,6 +50,16 @@ output_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# The lite clock phase comes from the clock controller beside clk, so it is
+# held to the west edge's clk input budget; the AXI4-Lite budget is 40% of
+# the lite clock's period.
+[[timing.port]]
+name = ["lite_phase"]
+modes = ["func"]
+input_ns = [0.0, 0.553]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[timing.port]]
 name = ["lite_*"]
 modes = ["func"]
@@ -69,3 +79,9 @@ min = 100
 [[goal]]
 figure = "bench_max_rollback_latency_cycles"
 max = 6
+
+# Outline: partitions at the specification's utilization, channels of
+# at most 12 um and the top's own logic
+[[goal]]
+figure = "die_area_um2"
+max = 240000

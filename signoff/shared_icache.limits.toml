@@ -25,3 +25,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline: 60% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 21400
