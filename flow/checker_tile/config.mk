@@ -19,10 +19,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 204.984 x 194.94 um (3796 sites, 722 rows): 62% starting utilization
+# Core 201.744 x 194.94 um (3736 sites, 722 rows): 62% starting utilization
 # with the scan flops and spare cells in.
-export DIE_AREA            = 0 0 206.064 196.02
-export CORE_AREA           = 0.54 0.54 205.524 195.48
+export DIE_AREA            = 0 0 202.824 196.02
+export CORE_AREA           = 0.54 0.54 202.284 195.48
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_tile/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/common/partition_pdn.tcl
