@@ -15,7 +15,10 @@ floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the hazards of the link protocol. A second reading of the plan
 added the cases S1 to S6. Faults found later, by the protocol models and by
 a reading of the RTL against the specification, are listed as F1 to F6,
-and L1 was found in the routed layout.
+and L1 was found in the routed layout. The plan was then changed for L1,
+for the top floorplan and for vector declarations, and the changes were
+read against the requirements and the whole plan in the same way, which
+gave T1 to T4.
 Each finding below gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. A run named here is one of the top-level testbench runs listed in the
@@ -202,17 +205,48 @@ The findings and their fixes are listed in the following table.
        delay meets both checks: the repair after routing met hold with
        three buffers and left setup at -65.6 ps.
      - serious
-     - None in the design. The trees were rebuilt of SLVT buffers (mean
-       insertion at the top from about 630 to 420 ps), which halved the
-       hold miss of run 26 but did not open a window. Meeting the budget
-       needs a tree of about 250 ps at the top, or a smaller budget on
-       this one pin; both change the plan, so the miss stays listed in
-       the sign-off pending list. Clocking the capture register ahead of
-       the tree (useful skew) was weighed on the paths of run 36 and not
-       built: at SS the setup and hold slacks of this pin add up to about
-       8 ps whatever the register's clock arrival, and the FF hold miss
-       (-26.9 ps) needs the register about 40 ps (SS) ahead of the mean
-       arrival with an SLVT scan flop, against the port-skew limit of
-       42.55 ps (5% of the period), which leaves about 2 ps for every
-       other change of the routed layout.
-     - Runs 26, 31, 32 and 36, routed top
+     - ``lite_phase`` is the clock controller's divider phase, not an
+       AXI4-Lite signal, so it enters on the west edge beside ``clk`` with
+       the west edge's ``clk`` input budget of 553 ps, which leaves 273 ps
+       inside as on the log link. The AXI4-Lite ports keep 680 ps against
+       ``lite_clk``. Before this change the trees were rebuilt of SLVT
+       buffers, which halved the hold miss but opened no window.
+     - Top sign-off slack at SS and FF in both modes (runs 26 to 40
+       show the miss before the change)
+   * - T1
+     - Moving the lite registers under an east-column cache puts them more
+       than 430 um from the retire unit, and the respin must reach them
+       from the rollback cause with spare gates and buffers alone.
+     - serious
+     - The lite registers and the retire unit share the south end of the
+       west strip (a placement region in the top's floorplan script). The
+       timeout bit takes bit 8 of ``ROLLBACK``, whose read-data flop and
+       multiplexer already serve other registers, and the respin's ECO
+       script is tried on the routed base before base sign-off.
+     - Trial ECO on the routed top (``runs/``, respin trial)
+   * - T2
+     - With the cache's north edge on the die's north edge, its west edge
+       meets the record channel at the foot of a data column and its tag
+       macros, where no pin fits and no wire reaches bank 1.
+     - serious
+     - The cache keeps its pins at the top of its west edge. The fill
+       fabric's cache-side registers stand in the channel beside the cache
+       and its tile-side registers at the record channel, so the fill path
+       is registered at both ends.
+     - Top routed timing on the fill paths (top sign-off slack)
+   * - T3
+     - The tile was drawn at 61.0% starting utilization against the
+       specification's 62%.
+     - moderate
+     - The tile is 3.24 um shorter (206.064 x 192.78 um), which gives 62%
+       of the frozen netlist's cell and macro area. Its die area goal is
+       at most 39,800 um2.
+     - Floorplan check and the tile's ``die_area_um2`` sign-off goal
+   * - T4
+     - The rewired spare flop keeps its spare's instance name while the
+       patched RTL declares a new register, so a check that pairs
+       registers by name leaves both without a partner.
+     - moderate
+     - The ECO renames the rewired flop to the patched RTL's register
+       name, which changes no layer.
+     - Revision B's ``rtl`` and equivalence checks (trial ECO first)
