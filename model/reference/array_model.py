@@ -10,7 +10,7 @@ from records import (
     WATCHDOG_RESET, REG_ENABLE, REG_WATCHDOG, REG_INVALIDATE, OP_SEND, OP_CORE_RESET, OP_LITE_RESET,
     OP_LITE_WRITE, OP_LITE_READ, OP_WAIT, OP_WAIT_RETIRE, OP_ROLLBACK_POINT,
     OP_MARK_LATENCY, OP_PERF_CHECK, OP_L2_WRITE, OP_RATE_START, OP_RATE_STOP,
-    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_AXI_ORDER, OP_AXI_LINES, OP_END, OP_NAMES, MASK32, record_kind, header_start, header_count,
+    OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_LATENCY, OP_AXI_ORDER, OP_AXI_LINES, OP_END, OP_NAMES, MASK32, LITE_IN_FLIGHT, record_kind, header_start, header_count,
     header_pc, registers_from_records, retire_word,
 )
 
@@ -433,11 +433,16 @@ class ArrayModel:
             self.core_reset()
             self.stats.wait_cycles += entry.argument
         elif op == OP_LITE_RESET:
+            if entry.data & LITE_IN_FLIGHT:
+                self.lite_transfers_before_reset(entry.data)
             if not self.all_retired() and watchdog_class(self.watchdog) != watchdog_class(WATCHDOG_RESET):
                 raise StimulusError("lite reset changes the watchdog of a running segment")
             self.enable = ENABLE_RESET
             self.watchdog = WATCHDOG_RESET
             self.stats.wait_cycles += 2 * entry.argument
+            if entry.data & LITE_IN_FLIGHT:
+                self.lite_write(REG_ENABLE, (entry.data >> 64) & MASK32)
+                self.stats.lite_operations += 3
         elif op == OP_LITE_WRITE:
             self.lite_write(entry.argument, entry.data & MASK32)
         elif op == OP_LITE_READ:
@@ -539,6 +544,17 @@ class ArrayModel:
                 self.maybe_lines = self.fetches_across_invalidate()
                 self.cached_lines = set(self.maybe_lines)
                 self.cached_at_mark = set()
+
+    def lite_transfers_before_reset(self, data):
+        """The held WATCHDOG write takes effect before the reset clears it.
+        The refused ENABLE write is never answered, but a slave may still
+        take it in the cycles before the reset reaches the port, so its mask
+        must keep the link running as well."""
+        self.lite_write(REG_WATCHDOG, data & MASK32)
+        refused = (data >> 32) & 0xFFFF
+        if bin(refused).count("1") < 2:
+            raise StimulusError("the refused ENABLE write would leave fewer than two checkers")
+        self.stats.lite_operations += 3
 
     def fetches_across_invalidate(self):
         """A fill that the invalidate finds in progress is returned and then

@@ -91,6 +91,11 @@ OP_NAMES = {
 
 MASK32 = 0xFFFFFFFF
 
+# LITE_RESET data with transfers in flight: bit 96 set, the held WATCHDOG
+# write in bits 31:0, the refused ENABLE write in bits 63:32 and the ENABLE
+# write of the first lite cycle after the release in bits 95:64
+LITE_IN_FLIGHT = 1 << 96
+
 
 # ----------------------------------------------------------------------------
 # Record fields
@@ -150,6 +155,11 @@ def registers_from_records(records):
             regs[4 * index + lane] = (word >> (32 * lane)) & MASK32
     regs[0] = 0
     return regs
+
+
+def lite_in_flight(held_watchdog, refused_enable, next_enable):
+    return LITE_IN_FLIGHT | ((next_enable & MASK32) << 64) | ((refused_enable & MASK32) << 32) \
+        | (held_watchdog & MASK32)
 
 
 def retire_word(rollback, cause, segment):

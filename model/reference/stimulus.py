@@ -192,8 +192,8 @@ class CaseBuilder:
         self.body_count = None
         self.since_checkpoint = 0
 
-    def lite_reset(self, cycles):
-        self.entries.append(Entry(OP_LITE_RESET, cycles))
+    def lite_reset(self, cycles, in_flight=0):
+        self.entries.append(Entry(OP_LITE_RESET, cycles, in_flight))
 
     def mark_latency(self):
         return Entry(OP_MARK_LATENCY)

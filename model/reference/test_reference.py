@@ -18,6 +18,7 @@ from records import (
     CAUSE_TAIL_PC, CAUSE_ILLEGAL, CAUSE_TIMEOUT, OP_SEND,
     OP_ROLLBACK_POINT, OP_END, OP_WAIT, OP_WAIT_RETIRE, OP_CORE_RESET,
     OP_AXI_MARK, OP_AXI_COUNT, OP_AXI_ORDER, OP_AXI_LATENCY, OP_AXI_LINES, OP_LITE_WRITE, REG_INVALIDATE, body_record, header_record, register_records,
+    OP_LITE_RESET, lite_in_flight,
     record_kind, record_size, record_address, record_data,
 )
 from rv32_asm import assemble
@@ -296,6 +297,22 @@ class ArrayTest(unittest.TestCase):
         entries = self.checkpoint(True, 0, self.PC) + [Entry(OP_SEND, 0, load)] * 502
         with self.assertRaises(StimulusError):
             self.events(entries)
+
+    # The held WATCHDOG write acts until the reset clears it, and the
+    # refused ENABLE write may be taken before the reset reaches the port
+    def test_lite_reset_in_flight(self):
+        def run(held_watchdog, refused_enable, next_enable):
+            model = ArrayModel(self.image(), 4, 4)
+            entries = self.checkpoint(True, 0, self.PC) + self.checkpoint(False, 0, self.PC)
+            entries += [Entry(OP_LITE_RESET, 10, lite_in_flight(held_watchdog, refused_enable, next_enable))]
+            model.run(entries + [Entry(OP_END)])
+            return model
+        model = run(0x1C00, 0x0300, 0x0FF0)
+        self.assertEqual((model.enable, model.watchdog), (0x0FF0, 0x0800))
+        with self.assertRaises(StimulusError):
+            run(0x0010, 0x0300, 0x0FF0)
+        with self.assertRaises(StimulusError):
+            run(0x1C00, 0x0100, 0x0FF0)
 
     # One loop instruction fetches one line, so the bursts since a mark
     # after an invalidate must be allowed to number exactly one
