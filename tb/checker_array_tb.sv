@@ -19,6 +19,10 @@ module checker_array_tb;
   localparam int GAP_PCT         = 20;
   localparam int ERROR_PCT       = 10;
 
+  // Lite clock edges at which a port may still take a transfer once its
+  // reset is seen low, as in the port monitor
+  localparam int LITE_ENTRY_EDGES = 4;
+
   // Detection cycle of a tail PC mismatch in a zero-instruction segment,
   // counted from the cycle in which the last tail record is accepted
   localparam int DETECT_TAIL_PC  = 60;
@@ -66,6 +70,9 @@ module checker_array_tb;
   localparam logic [31:0] WATCHDOG_RESET = 32'h0000_0800;
 
   localparam logic [1:0] KIND_HEADER = 2'b10;
+
+  // LITE_RESET data bit of a reset with transfers in flight
+  localparam int LITE_IN_FLIGHT_BIT = 96;
 
   // ==========================================================================
   // Clock and cycle count
@@ -888,12 +895,19 @@ module checker_array_tb;
   // the lite reset is asserted, lite_phase follows the lite clock during
   // every lite reset and is held, where the case asks for it, only between
   // them.
-  task automatic lite_reset_beside_traffic(input int lite_cycles);
+  task automatic lite_reset_beside_traffic(input int lite_cycles, input logic [127:0] record);
     logic [31:0] value;
     int          accepted;
     bit          ok;
     phase_held = 1'b0;
     lite_cycle();
+    if (record[LITE_IN_FLIGHT_BIT]) begin
+      lite_reset_in_flight(lite_cycles, record);
+      phase_held = hold_lite_phase;
+      lite_release();
+      lite_threads = lite_threads - 1;
+      return;
+    end
     lite_reset_pulse(lite_cycles);
     lite_read(REG_ENABLE, value, accepted, ok);
     if (ok && value !== ENABLE_RESET)
@@ -904,6 +918,208 @@ module checker_array_tb;
     phase_held = hold_lite_phase;
     lite_release();
     lite_threads = lite_threads - 1;
+  endtask
+
+  // lite_reset with transfers in flight: a WATCHDOG write and an ID read are
+  // accepted and their responses held, then an ENABLE write and a CONFIG
+  // read are offered behind them, and the reset is asserted. The master
+  // keeps the unaccepted ones offered into the reset, which the AXI4
+  // protocol does not ask of it, so that a port that accepts in reset is
+  // seen. It drops them one lite cycle before the release and makes a write
+  // and a read in the first lite cycle after it.
+  task automatic lite_reset_in_flight(input int lite_cycles, input logic [127:0] record);
+    int          start;
+    int          records_before;
+    int          events_before;
+    int          taken_in_entry;
+    logic [2:0]  offered_at_reset;
+    bit          aw_fire;
+    bit          w_fire;
+    bit          ar_fire;
+    bit          b_fire;
+    bit          r_fire;
+    bit          write_accepted;
+    bit          read_accepted;
+    bit          write_answered;
+    bit          read_answered;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    int          accepted;
+    bit          ok;
+
+    lite_align();
+    start = cycle;
+
+    // Write accepted, response held
+    lite_awaddr  = REG_WATCHDOG;
+    lite_wdata   = record[31:0];
+    lite_wstrb   = 4'hF;
+    lite_awvalid = 1'b1;
+    lite_wvalid  = 1'b1;
+    lite_bready  = 1'b0;
+    while ((lite_awvalid || lite_wvalid || lite_bvalid !== 1'b1) && cycle - start <= LITE_TIMEOUT) begin
+      aw_fire = lite_awvalid && (lite_awready === 1'b1);
+      w_fire  = lite_wvalid && (lite_wready === 1'b1);
+      lite_cycle();
+      if (aw_fire)
+        lite_awvalid = 1'b0;
+      if (w_fire)
+        lite_wvalid = 1'b0;
+    end
+
+    // Read accepted, response held
+    lite_araddr  = REG_ID;
+    lite_arvalid = 1'b1;
+    lite_rready  = 1'b0;
+    while ((lite_arvalid || lite_rvalid !== 1'b1) && cycle - start <= LITE_TIMEOUT) begin
+      ar_fire = lite_arvalid && (lite_arready === 1'b1);
+      lite_cycle();
+      if (ar_fire)
+        lite_arvalid = 1'b0;
+    end
+    if (lite_awvalid || lite_wvalid || lite_arvalid || lite_bvalid !== 1'b1 || lite_rvalid !== 1'b1) begin
+      fail("AXI4-Lite write and read before the lite reset not accepted with their responses held");
+      lite_awvalid = 1'b0;
+      lite_wvalid  = 1'b0;
+      lite_arvalid = 1'b0;
+      return;
+    end
+
+    // Second write and read offered behind the held responses. A slave may
+    // take them, which only turns them into accepted transfers.
+    lite_awaddr  = REG_ENABLE;
+    lite_wdata   = record[63:32];
+    lite_awvalid = 1'b1;
+    lite_wvalid  = 1'b1;
+    lite_araddr  = REG_CONFIG;
+    lite_arvalid = 1'b1;
+    aw_fire = (lite_awready === 1'b1);
+    w_fire  = (lite_wready === 1'b1);
+    ar_fire = (lite_arready === 1'b1);
+    lite_cycle();
+    if (aw_fire)
+      lite_awvalid = 1'b0;
+    if (w_fire)
+      lite_wvalid = 1'b0;
+    if (ar_fire)
+      lite_arvalid = 1'b0;
+    offered_at_reset = {lite_awvalid, lite_wvalid, lite_arvalid};
+
+    // Reset with all four in flight. From the entry edges on, no handshake
+    // may complete and neither held response may be taken.
+    records_before = records_in_lite_reset;
+    events_before  = events_in_lite_reset;
+    taken_in_entry = 0;
+    lite_rst_n     = 1'b0;
+    for (int edge_count = 1; edge_count <= lite_cycles; edge_count++) begin
+      aw_fire = lite_awvalid && (lite_awready === 1'b1);
+      w_fire  = lite_wvalid && (lite_wready === 1'b1);
+      ar_fire = lite_arvalid && (lite_arready === 1'b1);
+      b_fire  = lite_bready && (lite_bvalid === 1'b1);
+      r_fire  = lite_rready && (lite_rvalid === 1'b1);
+      if (aw_fire || w_fire || ar_fire) begin
+        if (edge_count > LITE_ENTRY_EDGES)
+          fail($sformatf("AXI4-Lite transfer accepted at lite edge %0d of a lite reset", edge_count));
+        else
+          taken_in_entry = taken_in_entry + 1;
+      end
+      if (b_fire)
+        fail($sformatf("write response of a dropped transfer taken at lite edge %0d of a lite reset", edge_count));
+      if (r_fire)
+        fail($sformatf("read response of a dropped transfer taken at lite edge %0d of a lite reset", edge_count));
+      lite_cycle();
+      if (aw_fire)
+        lite_awvalid = 1'b0;
+      if (w_fire)
+        lite_wvalid = 1'b0;
+      if (ar_fire)
+        lite_arvalid = 1'b0;
+
+      // Ready for any response once the port must be closed
+      if (edge_count == LITE_ENTRY_EDGES) begin
+        lite_bready = 1'b1;
+        lite_rready = 1'b1;
+      end
+      if (edge_count == lite_cycles - 1) begin
+        lite_awvalid = 1'b0;
+        lite_wvalid  = 1'b0;
+        lite_arvalid = 1'b0;
+      end
+    end
+
+    // Release with a write and a read offered at once. Each response must
+    // follow its own handshake, so a late answer to a dropped transfer fails.
+    lite_rst_n     = 1'b1;
+    start          = cycle;
+    write_accepted = 1'b0;
+    read_accepted  = 1'b0;
+    write_answered = 1'b0;
+    read_answered  = 1'b0;
+    read_data      = '0;
+    lite_awaddr    = REG_ENABLE;
+    lite_wdata     = record[95:64];
+    lite_awvalid   = 1'b1;
+    lite_wvalid    = 1'b1;
+    lite_bready    = 1'b1;
+    lite_araddr    = REG_WATCHDOG;
+    lite_arvalid   = 1'b1;
+    lite_rready    = 1'b1;
+    while (!(write_answered && read_answered) && cycle - start <= LITE_TIMEOUT) begin
+      aw_fire = lite_awvalid && (lite_awready === 1'b1);
+      w_fire  = lite_wvalid && (lite_wready === 1'b1);
+      ar_fire = lite_arvalid && (lite_arready === 1'b1);
+      b_fire  = (lite_bvalid === 1'b1);
+      r_fire  = (lite_rvalid === 1'b1);
+      if (b_fire && !write_accepted)
+        fail("write response after a lite reset before the first write was accepted");
+      if (r_fire && !read_accepted)
+        fail("read response after a lite reset before the first read was accepted");
+      if (r_fire)
+        read_data = lite_rdata;
+      lite_cycle();
+      if (aw_fire)
+        lite_awvalid = 1'b0;
+      if (w_fire)
+        lite_wvalid = 1'b0;
+      if (ar_fire) begin
+        lite_arvalid  = 1'b0;
+        read_accepted = 1'b1;
+      end
+      if (!lite_awvalid && !lite_wvalid)
+        write_accepted = 1'b1;
+      if (b_fire)
+        write_answered = 1'b1;
+      if (r_fire)
+        read_answered = 1'b1;
+    end
+    lite_awvalid = 1'b0;
+    lite_wvalid  = 1'b0;
+    lite_arvalid = 1'b0;
+    lite_bready  = 1'b0;
+    lite_rready  = 1'b0;
+    if (!write_answered)
+      fail("AXI4-Lite write in the first lite cycle after a lite reset did not complete");
+    if (!read_answered)
+      fail("AXI4-Lite read in the first lite cycle after a lite reset did not complete");
+    else if (read_data !== WATCHDOG_RESET)
+      fail($sformatf("WATCHDOG reads %h after a lite reset that dropped its write of %h", read_data, record[31:0]));
+
+    // The new write took effect, the refused one did not
+    lite_read(REG_ENABLE, value, accepted, ok);
+    if (ok && value !== {16'd0, record[79:64]})
+      fail($sformatf("ENABLE reads %h after the write of %h in the first lite cycle", value, record[95:64]));
+    lite_read(REG_ID, value, accepted, ok);
+    if (ok && value !== ID_VALUE)
+      fail($sformatf("ID reads %h after a lite reset that dropped an ID read", value));
+
+    $display("BENCH lite reset with transfers in flight: AW, W and AR offered at the assertion %b, %0d handshakes in the entry edges",
+             offered_at_reset, taken_in_entry);
+    $display("BENCH lite reset with transfers in flight: %0d records accepted and %0d retire events during it",
+             records_in_lite_reset - records_before, events_in_lite_reset - events_before);
+    if (records_in_lite_reset == records_before)
+      fail("no record accepted during the lite reset with transfers in flight");
+    if (events_in_lite_reset == events_before)
+      fail("no retire event during the lite reset with transfers in flight");
   endtask
 
   // lite_cause: COMMITS is read back to back for the whole run. Each value
@@ -1016,18 +1232,20 @@ module checker_array_tb;
 
   int started_resets [int];
 
-  task automatic start_lite_reset(input int lite_cycles);
+  task automatic start_lite_reset(input int lite_cycles, input logic [127:0] record);
     lite_acquire();
     lite_threads = lite_threads + 1;
     fork
-      lite_reset_beside_traffic(lite_cycles);
+      lite_reset_beside_traffic(lite_cycles, record);
     join_none
   endtask
 
-  task automatic run_lite_reset(input int lite_cycles);
+  task automatic run_lite_reset(input int lite_cycles, input logic [127:0] record);
     if (lite_reset_in_parallel) begin
       if (!started_resets.exists(entry_index))
-        start_lite_reset(lite_cycles);
+        start_lite_reset(lite_cycles, record);
+    end else if (record[LITE_IN_FLIGHT_BIT]) begin
+      fail("a lite reset with transfers in flight runs only beside link traffic");
     end else begin
       log_valid = 1'b0;
       lite_acquire();
@@ -1190,7 +1408,8 @@ module checker_array_tb;
       end
       if (early_lite_reset.exists(entry_index) && !started_resets.exists(early_lite_reset[entry_index])) begin
         started_resets[early_lite_reset[entry_index]] = 1;
-        start_lite_reset(int'(stimulus[early_lite_reset[entry_index]][151:128]));
+        start_lite_reset(int'(stimulus[early_lite_reset[entry_index]][151:128]),
+                         stimulus[early_lite_reset[entry_index]][127:0]);
       end
       argument = int'(stimulus[entry_index][151:128]);
       record   = stimulus[entry_index][127:0];
@@ -1204,7 +1423,7 @@ module checker_array_tb;
             continue;
         end
         OP_CORE_RESET: run_core_reset(argument);
-        OP_LITE_RESET: run_lite_reset(argument);
+        OP_LITE_RESET: run_lite_reset(argument, record);
         OP_LITE_WRITE: begin
           if (argument[11:0] == REG_INVALIDATE && record[0] && u_l2.queued > 0)
             invalidates_in_burst = invalidates_in_burst + 1;
