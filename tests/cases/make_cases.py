@@ -19,7 +19,7 @@ from records import (
     KIND_LOAD, KIND_STORE, KIND_RESERVED, REG_ENABLE, REG_WATCHDOG, REG_ROLLBACK,
     REG_COMMITS, REG_ROLLBACKS, REG_ID, REG_BUSY, REG_INVALIDATE,
     ID_VALUE, ENABLE_RESET, WATCHDOG_RESET, CAUSE_NAMES, OP_NAMES, OP_SEND, body_record,
-    record_kind, record_size, record_address, record_data,
+    record_kind, record_size, record_address, record_data, lite_in_flight,
 )
 from stimulus import COUNTER_SETTLE, build, write_case
 
@@ -659,6 +659,19 @@ def case_lite_reset(builder):
     builder.lite_write(REG_ENABLE, ENABLE_RESET)
     builder.segment(100)
     builder.wait_retire()
+
+    # Third lite reset with AXI4-Lite transfers in flight, while records flow
+    # and segments retire
+    builder.lite_write(REG_WATCHDOG, 0x1000)
+    for _ in range(16):
+        builder.segment(10)
+    builder.lite_reset(40, lite_in_flight(0x1C00, 0x0300, 0x0FF0))
+    for _ in range(4):
+        builder.segment(10)
+    builder.wait_retire()
+    builder.lite_read(REG_COMMITS, expect="commits")
+    builder.lite_read(REG_ENABLE, 0x0FF0)
+    builder.lite_read(REG_WATCHDOG, WATCHDOG_RESET)
     builder.end()
 
 
