@@ -231,7 +231,11 @@ Code   Name                 Action
 0x02   ``CORE_RESET``       assert ``rst_n`` for ``argument`` cycles; the
                             sender is reset with it
 0x03   ``LITE_RESET``       assert ``lite_rst_n`` for ``argument`` lite clock
-                            cycles
+                            cycles; with bit 96 set, AXI4-Lite transfers are
+                            put in flight first (section 6.2.1), with the held
+                            ``WATCHDOG`` write in bits 31:0, the refused
+                            ``ENABLE`` write in bits 63:32 and the ``ENABLE``
+                            write after the release in bits 95:64
 0x04   ``LITE_WRITE``       write bits 31:0 to offset ``argument[11:0]`` and
                             wait for the response
 0x05   ``LITE_READ``        read offset ``argument[11:0]``; the value AND bits
@@ -356,7 +360,11 @@ Run                     Checks                                                  
 ``lite_reset``          a lite reset while segments retire; an access in the         7.2; R5, R6
                         first lite cycle after it; ``ENABLE`` and ``WATCHDOG``
                         back to reset values; a second lite reset in mid-body;
-                        ``lite_phase`` held after the first lite reset
+                        ``lite_phase`` held after the first lite reset; a third
+                        lite reset with a write and a read accepted and a write
+                        and a read offered, all four dropped, among 20 segments
+                        that retire during it; a write and a read in the first
+                        lite cycle after it
 ``lite_cause``          twelve zero-instruction failures in six pairs (tail          9.2; R7
                         register, tail PC), each pair released one cycle later
                         than the one before, with reads of ``ROLLBACK`` across
@@ -404,7 +412,7 @@ Run                     Records Segments Commits  Rollbacks Causes
 ``younger``             216     18       8        5         10, 11, 10, 11, 11
 ``last_free``           6,107   359      212      98        11 (50), 7, 9, 13 (16 each)
 ``core_reset``          316     8        6        1         11
-``lite_reset``          605     10       10       0
+``lite_reset``          823     30       30       0
 ``lite_cause``          296     17       5        12        10 and 11, six each
 ``caches``              2,841   254      156      27        11 (27)
 ``rollback_positions``  948     55       22       11        11 (ten), 5
@@ -680,6 +688,7 @@ Some runs need timing that a stimulus file cannot express.
   ``WATCHDOG`` are read in the first lite cycle after release. While a lite
   reset is asserted, ``lite_phase`` toggles, as the master's clock does; it
   is held constant between lite resets.
+* ``lite_reset`` with transfers in flight (section 6.2.1).
 * ``lite_cause``: ``COMMITS`` is read back to back and must lie within two
   cycles of the count seen at the pins. At least one read must fall within
   a cycle of a commit, and rollbacks must fall on both lite phases.
@@ -689,6 +698,51 @@ Some runs need timing that a stimulus file cannot express.
   AXI4 burst is outstanding.
 * ``random``: read data of the two AXI4 IDs interleave, and 10% of beats
   carry SLVERR.
+
+6.2.1 Lite reset with transfers in flight
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The interface specification, section 7.2, drops a transfer in progress at
+a lite reset, and section 7 allows no port to accept a transfer while the
+logic behind it is in reset. The third lite reset of ``lite_reset`` puts
+four transfers in flight before it is asserted:
+
+* a write of ``0x1C00`` to ``WATCHDOG``, accepted, with ``lite_bready`` held
+  low so that its response stays offered
+* a read of ``ID``, accepted, with ``lite_rready`` held low
+* a write of ``0x0300`` to ``ENABLE`` and a read of ``CONFIG``, offered
+  behind the held responses and not accepted
+
+The master keeps the two unaccepted transfers offered into the reset, which
+the AXI4 protocol does not ask of it, so that a port that accepts during
+the reset is seen. It raises both ready inputs once the port must be
+closed, withdraws its valid inputs one lite cycle before the release, and
+in the first lite cycle after the release offers a write of ``0x0FF0`` to
+``ENABLE`` together with a read of ``WATCHDOG``. The checks are listed in
+the following table.
+
+=============================== ===============================================================
+Check                           Fails on
+=============================== ===============================================================
+No transfer in reset            an AW, W or AR handshake after the 4th lite edge of the reset
+Dropped responses               a B or R response taken during the reset, or after the release
+                                before the new write or read is accepted
+Dropped held write              ``WATCHDOG`` other than ``0x0800`` in the read after the release
+First access after the reset    the write or the read not complete within 400 cycles, ``ENABLE``
+                                other than ``0x0FF0`` and ``ID`` other than its value afterwards
+Core domain unaffected          no record accepted or no retire event during the reset; the
+                                retire events are checked against the expected list as usual
+=============================== ===============================================================
+
+A slave may accept a second address while a response is held. The bench
+then counts that transfer as accepted in the entry edges and goes on, so
+the run does not depend on it. The design refuses both, and the run prints
+the offered channels at the assertion (AW, W and AR all offered, no
+handshake in the entry edges). During the reset of 40 lite cycles, 80
+records were accepted and 6 segments retired. The model applies the held
+write until the reset, because segments run under it, and refuses a held
+value of another watchdog class than the one in force or a refused mask
+with fewer than two checkers.
 
 6.3 Results
 -----------
@@ -745,7 +799,17 @@ Invalidate during a burst        a copy of ``cache_ways`` with an L2 latency of 
                                  phase
 Fill across an invalidate        a shared cache whose busy flag clears while a bank is still
                                  clearing (0 bursts where 1 is required)
+Dropped responses                a copy of ``lite_regs`` whose port reset leaves ``lite_bvalid``
+                                 alone (held write response taken at lite edge 5 of the reset),
+                                 one that leaves ``lite_rvalid`` alone (held read response)
+No transfer in reset             a copy of ``lite_regs`` whose write ready ignores the port reset
+                                 (write accepted at lite edge 6 of the reset)
 ================================ ===================================================================
+
+The three ``lite_regs`` copies were run in Verilator from the power-on
+state it draws (seed 1), and each passed the ``lite_reset`` case as it stood
+before the third lite reset was added. In the four-state simulator the
+first two already fail at power-on, on an unknown handshake output.
 
 The cycle half of ``AXI_ORDER`` (the second address after the last beat of
 the first) has not been seen to fail. A copy of the RTL whose L0 takes a
@@ -803,14 +867,63 @@ instead of beat 0 (bank 0)    of the bank starts several cycles after the last b
                               ends in the same state.
 ============================= =====================================================================
 
-A draw of the cache with another seed caught 26 of 30 and 16 of 20 in
-control logic. Its survivors have not been analysed one by one.
+The draw is fixed by the text of each expression, and ``--seed 2`` gives
+a second one. It caught 26 of the 30 mutants over all of the cache's
+modules and 16 of the 20 in control logic. None of its eight survivors can
+be caught at the array's pins, for the reasons in the following table. Three
+of the reasons rest on the top's logic in front of the cache, so a bench on
+the cache's own ports could reach mutants 29, 90 and 106.
+
+======================== ==========================================================================
+Mutant                   Reason
+======================== ==========================================================================
+14, 16: burst arbiter    Bank 0 wins whenever both banks wait, and bank 1 is sent next, because
+turn always written 0    bank 0 then has its one burst outstanding. Only the order of two bursts
+                         requested together changes, which the interface specification leaves
+                         free. Both banks waited at a send once in the twelve runs (``caches``).
+15: clear word with tag  The cleared word keeps its valid bit at 0, and an invalid way neither
+bit 12 set (bank 0)      hits nor counts differently as a free way, whatever its tag and parity
+                         bits hold.
+29: ``axi_arvalid``      The term closes the cache's address port in the first cycle after its
+without the delayed      reset is released. After a reset of two cycles or more the banks have
+reset                    been held idle, so no address is requested then. After a one-cycle
+                         reset the top's address slice has been under the port reset for the
+                         three cycles before, so the cache's registered ready is still low and
+                         no address can be sent either.
+90: registered           The top's address slice holds two addresses and the cache has at most
+``axi_arready`` stuck    one burst per bank, so the slice's ready is high in every cycle in which
+at 1                     the cache sends. A bank sends again only after its line has returned,
+                         by which time the slice has passed its spare address on.
+95: PLRU tree without    A set's tree is read only when all four ways are valid. After a clear
+reset (bank 0)           the ways fill from the lowest invalid one, each fill writes the root and
+                         its pair's node, and four fills cover both pairs, so the tree no longer
+                         depends on its reset value.
+104: PLRU touch on       A hit touches the same way of the same set in its later beats, and the
+every read beat          next lookup of the bank starts several cycles after the last beat, so
+(bank 1)                 the tree ends in the same state.
+106: request not held    A bank would lose a request that arrives while it is busy or its
+while waiting (bank 0)   lookups are blocked. The fill fabric grants a bank only after the last
+                         beat of its previous line and holds every grant while the invalidate
+                         sequence runs (also after a core reset), so each request finds the bank
+                         idle and starts in the cycle after it arrives.
+======================== ==========================================================================
+
+The claims for mutants 29, 90 and 106 were also watched in a copy of the
+cache's RTL with print statements, run through all twelve runs in the
+four-state simulator: no address was requested while the cache was in
+reset, none was sent while its ready was low, and no request waited in a
+bank.
 
 6.5 Limits of the testbench
 ---------------------------
 
-* A lite reset with a transfer in flight is never applied, so the dropped
-  transfer of the interface specification, section 7.2, is unchecked.
+* The dropped transfers of a lite reset (section 6.2.1) are checked at one
+  timing only, with both responses held and a second address refused on
+  each channel. A lite reset that meets a handshake in its entry edges, or
+  a write to ``INVALIDATE``, is not applied.
+* No reset is shorter than 6 core cycles. The port monitor counts its
+  windows from the pin, which fits such resets only, so a reset pulse of
+  one cycle would fail it on a correct design and is not applied.
 * The ``COMMITS`` window (two cycles) and the ``axi_rready`` start bound (8
   edges) are the testbench's own tolerances.
 * Unknown values are caught only by the four-state simulator.
@@ -867,15 +980,18 @@ records, a link that would hang, the bounds of an ``AXI_COUNT``, the highest
 L2 latency, a core reset that drops a replay waiting for its first fill,
 and the order of a line fetched by an aborted segment and one fetched after
 its rollback, accepted behind an older replay of 400 cycles and refused
-behind one of 300. The decoder tests include the five illegal load and
-store encodings.
+behind one of 300. A lite reset with transfers in flight must leave the
+reset values and then the new mask, and is refused with a held watchdog of
+another class under a running segment or a refused mask of one checker.
+The decoder tests include the five illegal load and store encodings.
 Each of these groups has been seen to fail on a copy of the model with one
 deliberate fault (a wrong branch immediate bit, a logical right shift for
 ``sra``, floor division for ``div``, a wrong store or load check order,
 discard without counting, an overflow limit off by one, no check of the
 burst bounds, a latency limit one higher, a replay that does not wait
 for its first fill, an aborted segment whose first fetch is always
-taken as certain, and a decoder that takes load funct3 110 as ``lw``).
+taken as certain, a decoder that takes load funct3 110 as ``lw``, and a
+held lite write that never takes effect).
 
 The cache tests cover the two most recent lines of a set kept after an
 eviction, a lookup refused when the fill order decides it, the L0 in front
