@@ -63,7 +63,10 @@ Four-state simulator            12 of 12 passed    12 of 12 passed
 
 The cycles before are those of the earlier case under the new testbench.
 The model's unit tests (33) pass, and the new one was seen to fail on a
-copy of the model whose held write never takes effect. The coverage and
-mutant checks of the top were not run again. Only one timing of the
-reset against the transfers is applied, and a lite reset that meets an
-``INVALIDATE`` write is not.
+copy of the model whose held write never takes effect. The top's function
+checks were then run as the test command runs them (``--only
+lock,design,bench,coverage,mutants -j 4``, 9.6 minutes): coverage passed (3
+of 3 items), and the mutant check caught 28 of 30 and 18 of 20 with the
+four survivors of the verification plan, section 6.4, as before. Only one
+timing of the reset against the transfers is applied, and a lite reset
+that meets an ``INVALIDATE`` write is not.
