@@ -238,9 +238,11 @@ The findings and their fixes are listed in the following table.
      - The tile was drawn at 61.0% starting utilization against the
        specification's 62%.
      - moderate
-     - The tile is 3.24 um shorter (206.064 x 192.78 um), which gives 62%
-       of the frozen netlist's cell and macro area. Its die area goal is
-       at most 39,800 um2.
+     - The tile is 3.24 um narrower (202.824 x 196.02 um), which gives
+       62% of the frozen netlist's cell and macro area. Shortening it by as
+       much took the height from the spine, and global routing then led
+       nets between bands through the gaps of the log macro columns. Its
+       die area goal is at most 39,800 um2.
      - Floorplan check and the tile's ``die_area_um2`` sign-off goal
    * - T4
      - The rewired spare flop keeps its spare's instance name while the
