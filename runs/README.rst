@@ -67,6 +67,8 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 38   shared_icache   5,478      route    -260.4    --       +10.0     4,498    16,349 --          tie_cells
 39   shared_icache   5,478      gds      +72.6     0.0      +14.0     3,434    0      --          tie_cells
 40   checker_array   11,022     gds      +5.3      --       -32.3     1,983    0      --          tie_cells
+41   checker_tile    77,150     synth    --        --       --        --       --     --          rtl_vectors
+42   checker_array   10,901     synth    --        --       --        --       --     --          rtl_vectors
 ==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -77,6 +79,8 @@ placed cell and macro area, partitions included at the top. Run 6 used
 scratch stand-ins for the dispatcher and the retire unit, which were not
 written yet, so its slack does not describe the top; it tested the top's
 scripts only.
+Runs 41 and 42 stop after synthesis. They proved the RTL with its vectors
+declared from bit 0 equal to the frozen RTL, and were not laid out.
 
 Runs 10 to 15 stopped at global routing or ran into detailed routing with
 the overflow accepted, to read the maps and the router's faults; their

@@ -4,41 +4,39 @@
 module branch_target_buffer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic [15:2] lookup_pc,
+  input  logic [13:0] lookup_pc,
   output logic        hit,
   output logic        confirmed,
-  output logic [31:2] target,
+  output logic [29:0] target,
   input  logic        update,
-  input  logic [15:2] update_pc,
+  input  logic [13:0] update_pc,
   input  logic        update_valid,
   input  logic        update_confirmed,
-  input  logic [31:2] update_target,
+  input  logic [29:0] update_target,
   output logic        pending
 );
 
-  localparam int ENTRIES   = 16;
-  localparam int INDEX_LSB = 2;
-  localparam int INDEX_MSB = 5;
-  localparam int TAG_LSB   = 6;
-  localparam int TAG_MSB   = 15;
+  localparam int ENTRIES = 16;
+  localparam int INDEX_W = 4;
+  localparam int TAG_W   = 10;
 
   logic [ENTRIES-1:0]         valid;
   logic [ENTRIES-1:0]         settled;
-  logic [TAG_MSB:TAG_LSB]     tags [ENTRIES];
-  logic [31:2]                targets [ENTRIES];
+  logic [TAG_W-1:0]           tags [ENTRIES];
+  logic [29:0]                targets [ENTRIES];
 
   logic                       write;
-  logic [INDEX_MSB:INDEX_LSB] write_index;
-  logic [TAG_MSB:TAG_LSB]     write_tag;
+  logic [INDEX_W-1:0]         write_index;
+  logic [TAG_W-1:0]           write_tag;
   logic                       write_valid;
   logic                       write_confirmed;
-  logic [31:2]                write_target;
+  logic [29:0]                write_target;
 
-  logic [INDEX_MSB:INDEX_LSB] lookup_index;
+  logic [INDEX_W-1:0]         lookup_index;
 
   // Lookup in fetch 1
-  assign lookup_index = lookup_pc[INDEX_MSB:INDEX_LSB];
-  assign hit          = valid[lookup_index] && (tags[lookup_index] == lookup_pc[TAG_MSB:TAG_LSB]);
+  assign lookup_index = lookup_pc[INDEX_W-1:0];
+  assign hit          = valid[lookup_index] && (tags[lookup_index] == lookup_pc[INDEX_W +: TAG_W]);
   assign confirmed    = settled[lookup_index];
   assign target       = targets[lookup_index];
 
@@ -53,8 +51,8 @@ module branch_target_buffer (
   end
 
   always_ff @(posedge clk) begin
-    write_index     <= update_pc[INDEX_MSB:INDEX_LSB];
-    write_tag       <= update_pc[TAG_MSB:TAG_LSB];
+    write_index     <= update_pc[INDEX_W-1:0];
+    write_tag       <= update_pc[INDEX_W +: TAG_W];
     write_valid     <= update_valid;
     write_confirmed <= update_confirmed;
     write_target    <= update_target;

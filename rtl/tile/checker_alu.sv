@@ -18,7 +18,7 @@ module checker_alu (
   input  logic        select_shift,
   input  logic        select_pass,
   input  logic [31:0] pass_value,
-  output logic [31:1] jump_target,
+  output logic [30:0] jump_target,
   output logic        branch_taken,
   output logic [31:0] result
 );

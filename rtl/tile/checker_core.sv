@@ -22,7 +22,7 @@ module checker_core
   output logic [8:0]   log_raddr,
   input  logic [127:0] log_rdata,
   output logic         fetch_valid,
-  output logic [31:2]  fetch_addr,
+  output logic [29:0]  fetch_addr,
   input  logic         fetch_hit,
   input  logic [31:0]  fetch_data
 );
@@ -99,22 +99,22 @@ module checker_core
 
   // Fetch 1
   logic         f1_valid;
-  logic [31:2]  f1_pc;
+  logic [29:0]  f1_pc;
   logic         f1_move;
-  logic [31:2]  sequential_pc;
-  logic [31:2]  taken_pc;
-  logic [31:2]  fallthrough_pc;
+  logic [29:0]  sequential_pc;
+  logic [29:0]  taken_pc;
+  logic [29:0]  fallthrough_pc;
   logic         predict_hit;
   logic         predict_confirmed;
-  logic [31:2]  predict_target;
+  logic [29:0]  predict_target;
   logic         btb_pending;
 
   // Fetch 2
   logic         f2_valid;
-  logic [31:2]  f2_pc;
+  logic [29:0]  f2_pc;
   logic         f2_predicted;
   logic         f2_confirmed;
-  logic [31:2]  f2_predicted_target;
+  logic [29:0]  f2_predicted_target;
   logic         f2_held;
   logic [31:0]  f2_skid;
   logic [31:0]  f2_word;
@@ -123,10 +123,10 @@ module checker_core
   // Decode
   logic         d_valid;
   logic [31:0]  d_instruction;
-  logic [31:2]  d_pc;
+  logic [29:0]  d_pc;
   logic         d_predicted;
   logic         d_confirmed;
-  logic [31:2]  d_predicted_target;
+  logic [29:0]  d_predicted_target;
   logic         d_accept;
   logic         d_issue;
   logic         d_ready;
@@ -176,7 +176,7 @@ module checker_core
   logic [31:0]  rs1_value;
   logic [31:0]  rs2_value;
   logic [31:0]  pc_offset;
-  logic [31:2]  d_link;
+  logic [29:0]  d_link;
   logic [31:0]  load_value;
   logic [31:0]  pass_value;
 
@@ -200,12 +200,12 @@ module checker_core
   logic [31:0]  ex_operand_b;
   logic [31:0]  ex_immediate;
   logic [31:0]  ex_pass;
-  logic [31:1]  ex_target;
-  logic [31:2]  ex_link;
+  logic [30:0]  ex_target;
+  logic [29:0]  ex_link;
   logic         ex_predicted;
   logic         ex_confirmed;
-  logic [31:2]  ex_predicted_target;
-  logic [15:2]  ex_pc;
+  logic [29:0]  ex_predicted_target;
+  logic [13:0]  ex_pc;
   logic [4:0]   ex_rd;
   logic         ex_write;
   logic         ex_subtract;
@@ -242,7 +242,7 @@ module checker_core
   logic         ex_fail;
   logic [31:0]  operand_a;
   logic [31:0]  operand_b;
-  logic [31:1]  jump_target;
+  logic [30:0]  jump_target;
   logic         branch_taken;
   logic [31:0]  alu_result;
   logic         taken_transfer;
@@ -254,7 +254,7 @@ module checker_core
   logic         predict_correct;
   logic         btb_update;
   logic         btb_valid;
-  logic [31:2]  next_pc;
+  logic [29:0]  next_pc;
   logic [30:0]  address_generate;
   logic         address_match;
   logic         size_match;
@@ -475,7 +475,7 @@ module checker_core
   branch_target_buffer u_branch_target_buffer (
     .clk           (clk),
     .rst_n         (rst_n),
-    .lookup_pc     (f1_pc[15:2]),
+    .lookup_pc     (f1_pc[13:0]),
     .hit              (predict_hit),
     .confirmed        (predict_confirmed),
     .target           (predict_target),
@@ -483,7 +483,7 @@ module checker_core
     .update_pc        (ex_pc),
     .update_valid     (btb_valid),
     .update_confirmed (predict_correct),
-    .update_target    (taken_transfer ? ex_target[31:2] : ex_predicted_target),
+    .update_target    (taken_transfer ? ex_target[30:1] : ex_predicted_target),
     .pending          (btb_pending)
   );
 
@@ -507,7 +507,7 @@ module checker_core
     end
   end
 
-  assign taken_pc       = (ex_attempt && taken_redirects) ? ex_target[31:2] : sequential_pc;
+  assign taken_pc       = (ex_attempt && taken_redirects) ? ex_target[30:1] : sequential_pc;
   assign fallthrough_pc = (ex_attempt && ex_predicted) ? ex_link : sequential_pc;
 
   always_ff @(posedge clk) begin
@@ -515,7 +515,7 @@ module checker_core
       f1_pc <= '0;
     end
     else if (ex_attempt && ex_jalr) begin
-      f1_pc <= jump_target[31:2];
+      f1_pc <= jump_target[30:1];
     end
     else begin
       f1_pc <= taken_transfer ? taken_pc : fallthrough_pc;
@@ -694,7 +694,7 @@ module checker_core
       ex_predicted        <= d_predicted;
       ex_confirmed        <= d_confirmed;
       ex_predicted_target <= d_predicted_target;
-      ex_pc               <= d_pc[15:2];
+      ex_pc               <= d_pc[13:0];
       ex_rd               <= decoded_rd;
       ex_write            <= d_write;
       ex_subtract         <= decoded_subtract;
@@ -808,8 +808,8 @@ module checker_core
 
   // Next PC and prediction check
   assign taken_transfer    = (ex_branch && branch_taken) || ex_jal;
-  assign next_pc           = ex_jalr ? jump_target[31:2] : (taken_transfer ? ex_target[31:2] : ex_link);
-  assign target_differs    = (ex_predicted_target != ex_target[31:2]);
+  assign next_pc           = ex_jalr ? jump_target[30:1] : (taken_transfer ? ex_target[30:1] : ex_link);
+  assign target_differs    = (ex_predicted_target != ex_target[30:1]);
   assign taken_redirects   = !ex_predicted || target_differs;
   assign mispredict        = ex_jalr || (taken_transfer ? taken_redirects : ex_predicted);
   assign redirect          = ex_attempt && mispredict;
@@ -819,7 +819,7 @@ module checker_core
   assign predict_correct = taken_transfer && ex_predicted && !target_differs;
   assign btb_valid       = taken_transfer || (ex_branch && ex_predicted && ex_confirmed);
   assign btb_update      = ex_attempt && (taken_transfer || ex_predicted) && !(predict_correct && ex_confirmed) && !abort && !start;
-  assign target_misaligned = (taken_transfer && ex_target[1]) || (ex_jalr && jump_target[1]);
+  assign target_misaligned = (taken_transfer && ex_target[0]) || (ex_jalr && jump_target[0]);
 
   // Address check without a carry chain: a + b equals c exactly when every sum bit agrees with the carry it implies
   assign address_generate = (operand_a[30:0] & ex_immediate[30:0]) | ((operand_a[30:0] ^ ex_immediate[30:0]) & ~record_address[30:0]);

@@ -42,7 +42,7 @@ module checker_slice
   logic [LOG_ADDR_W-1:0] log_raddr;
   logic [127:0]          log_rdata;
   logic                  fetch_valid;
-  logic [31:2]           fetch_addr;
+  logic [29:0]           fetch_addr;
   logic                  fetch_hit;
   logic [31:0]           fetch_data;
   logic                  low_ce;

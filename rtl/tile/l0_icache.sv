@@ -7,7 +7,7 @@ module l0_icache
   input  logic                   clk,
   input  logic                   reset_n,
   input  logic                   fetch_valid,
-  input  logic [31:2]            fetch_addr,
+  input  logic [29:0]            fetch_addr,
   output logic                   fetch_hit,
   output logic [31:0]            fetch_data,
   input  logic                   invalidate,
@@ -38,8 +38,8 @@ module l0_icache
 
   // Lookup
   // A fill write owns the macro port, so no fetch hits in that cycle.
-  assign fetch_index = fetch_addr[9:6];
-  assign fetch_tag   = fetch_addr[31:10];
+  assign fetch_index = fetch_addr[7:4];
+  assign fetch_tag   = fetch_addr[29:8];
   assign fetch_hit   = line_valid[fetch_index] & (line_tag[fetch_index] == fetch_tag) & !fill_write;
   assign miss        = fetch_valid & !fetch_hit & !miss_pending & !miss_seen;
 
@@ -49,7 +49,7 @@ module l0_icache
   // and valid updates follow one cycle later from registered values.
   always_ff @(posedge clk) begin
     if (!miss_pending && !miss_seen) begin
-      miss_line <= fetch_addr[31:6];
+      miss_line <= fetch_addr[29:4];
     end
   end
 
@@ -114,7 +114,7 @@ module l0_icache
   logic [7:0] macro_addr;
 
   assign macro_ce   = fetch_valid | fill_write;
-  assign macro_addr = fill_write ? {miss_index, fill_word} : fetch_addr[9:2];
+  assign macro_addr = fill_write ? {miss_index, fill_word} : fetch_addr[7:0];
 
   sram_256x32 u_data (
     .clk   (clk),

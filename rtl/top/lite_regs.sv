@@ -9,7 +9,7 @@ module lite_regs
   input  logic                    port_rst_n,
   input  logic                    lite_awvalid,
   output logic                    lite_awready,
-  input  logic [11:2]             lite_awaddr,
+  input  logic [9:0]              lite_awaddr,
   input  logic                    lite_wvalid,
   output logic                    lite_wready,
   input  logic [15:0]             lite_wdata,
@@ -18,7 +18,7 @@ module lite_regs
   output logic [1:0]              lite_bresp,
   input  logic                    lite_arvalid,
   output logic                    lite_arready,
-  input  logic [11:2]             lite_araddr,
+  input  logic [9:0]              lite_araddr,
   output logic                    lite_rvalid,
   input  logic                    lite_rready,
   output logic [31:0]             lite_rdata,
@@ -37,16 +37,16 @@ module lite_regs
 );
 
   // Word offsets
-  localparam logic [11:2] ADDR_ID         = 10'h000;
-  localparam logic [11:2] ADDR_CONFIG     = 10'h001;
-  localparam logic [11:2] ADDR_ENABLE     = 10'h002;
-  localparam logic [11:2] ADDR_WATCHDOG   = 10'h003;
-  localparam logic [11:2] ADDR_INVALIDATE = 10'h004;
-  localparam logic [11:2] ADDR_BUSY       = 10'h005;
-  localparam logic [11:2] ADDR_ROLLBACK   = 10'h006;
-  localparam logic [11:2] ADDR_COMMITS    = 10'h007;
-  localparam logic [11:2] ADDR_ROLLBACKS  = 10'h008;
-  localparam logic [11:2] ADDR_PERF       = 10'h009;
+  localparam logic [9:0] ADDR_ID         = 10'h000;
+  localparam logic [9:0] ADDR_CONFIG     = 10'h001;
+  localparam logic [9:0] ADDR_ENABLE     = 10'h002;
+  localparam logic [9:0] ADDR_WATCHDOG   = 10'h003;
+  localparam logic [9:0] ADDR_INVALIDATE = 10'h004;
+  localparam logic [9:0] ADDR_BUSY       = 10'h005;
+  localparam logic [9:0] ADDR_ROLLBACK   = 10'h006;
+  localparam logic [9:0] ADDR_COMMITS    = 10'h007;
+  localparam logic [9:0] ADDR_ROLLBACKS  = 10'h008;
+  localparam logic [9:0] ADDR_PERF       = 10'h009;
 
   // Constants and reset values
   localparam logic [31:0]             ID_VALUE       = 32'h4348_4B10;
