@@ -78,6 +78,22 @@ define equiv_run
 	  test $$$$status -eq $(2)
 endef
 
+# $(call equiv_job,LEVEL,NETLIST,FOLDER): the netlist copy without its scan
+# outputs and the job file, beside a reference already in FOLDER/in.
+define equiv_job
+	@$(PYTHON) tools/equiv/remove_ports.py --top $(1) --port scan_out \
+	  $(2) $(3)/in/netlist.v
+	@$(PYTHON) tools/equiv/write_job.py --top $(1) \
+	  --golden in/ref.v --boxes in/ref.v.boxes --netlist in/netlist.v \
+	  $(addprefix --lib ,$(call equiv_libs,$(1))) \
+	  --clock clk --constant scan_en=0 \
+	  $(addprefix --ignore-cell ,$(EQUIV_IGNORED)) \
+	  --golden-x $(EQUIV_GOLDEN_X_$(1)) \
+	  --hints $(EQUIV_HINTS_$(1)) \
+	  --budget $(EQUIV_BUDGET_$(1)) --threads $(EQUIV_THREADS) \
+	  $(3)/job.yaml
+endef
+
 # The reference is the level's RTL with the partitions as boxes and the
 # scan outputs removed. The netlist copy loses its scan outputs too, and
 # scan_en is held low, so the chains are out of the comparison.
@@ -94,17 +110,7 @@ equiv-inputs-$(1):
 	  -o $(EQUIV_WORK)/$(1)/in/ref.v \
 	  $(call design_files,$(1)) > $(EQUIV_WORK)/$(1)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_WORK)/$(1)/ref.log; exit 1; }
-	@$(PYTHON) tools/equiv/remove_ports.py --top $(1) --port scan_out \
-	  $(EQUIV_NETLIST_$(1)) $(EQUIV_WORK)/$(1)/in/netlist.v
-	@$(PYTHON) tools/equiv/write_job.py --top $(1) \
-	  --golden in/ref.v --boxes in/ref.v.boxes --netlist in/netlist.v \
-	  $(addprefix --lib ,$(call equiv_libs,$(1))) \
-	  --clock clk --constant scan_en=0 \
-	  $(addprefix --ignore-cell ,$(EQUIV_IGNORED)) \
-	  --golden-x $(EQUIV_GOLDEN_X_$(1)) \
-	  --hints $(EQUIV_HINTS_$(1)) \
-	  --budget $(EQUIV_BUDGET_$(1)) --threads $(EQUIV_THREADS) \
-	  $(EQUIV_WORK)/$(1)/job.yaml
+	$(call equiv_job,$(1),$(EQUIV_NETLIST_$(1)),$(EQUIV_WORK)/$(1))
 
 equiv-$(1): equiv-inputs-$(1)
 	$(call equiv_run,$(EQUIV_WORK)/$(1),0)
@@ -122,6 +128,66 @@ equiv-fault-$(1): equiv-inputs-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call equiv_commands,$(level))))
+
+# ----------------------------------------------------------------------------
+# Equivalence with the frozen RTL
+# ----------------------------------------------------------------------------
+
+# An RTL change after freeze must keep the function. The reference is then
+# written from the RTL of the freeze commit, taken from git with that
+# commit's file list, and the level's synthesized netlist is compared with
+# it under the same job as above.
+EQUIV_FROZEN      ?= 63c840f
+EQUIV_FROZEN_WORK ?= $(EQUIV_WORK)/frozen
+$(foreach level,$(LEVELS),$(eval EQUIV_FROZEN_NETLIST_$(level) ?= $(PROJECT_DIR)/build/$(level)/synth/netlist.v))
+
+# Registers are matched freely, but by name first. Where vectors were
+# renumbered since the freeze, the netlist copy takes the frozen bit names
+# from LEVEL.renames. Without it the tile's search ended with no answer.
+$(foreach level,$(LEVELS),$(eval EQUIV_FROZEN_RENAMES_$(level) ?= $(wildcard tools/equiv/$(level).renames)))
+
+.PHONY: equiv-frozen equiv-frozen-faults
+.PHONY: $(foreach level,$(LEVELS),equiv-frozen-$(level) equiv-frozen-fault-$(level) equiv-frozen-inputs-$(level))
+
+equiv-frozen: $(addprefix equiv-frozen-,$(LEVELS))
+equiv-frozen-faults: $(addprefix equiv-frozen-fault-,$(LEVELS))
+
+# The frozen sources lie beside the job folder, not in it.
+define frozen_commands
+equiv-frozen-inputs-$(1):
+	@echo "equiv: $(1) reference from $(EQUIV_FROZEN), netlist $(EQUIV_FROZEN_NETLIST_$(1))"
+	@rm -rf $(EQUIV_FROZEN_WORK)/$(1) $(EQUIV_FROZEN_WORK)/$(1)-source
+	@mkdir -p $(EQUIV_FROZEN_WORK)/$(1)/in $(EQUIV_FROZEN_WORK)/$(1)-source
+	@git -C $(PROJECT_DIR) archive $(EQUIV_FROZEN) designs rtl | tar -x -C $(EQUIV_FROZEN_WORK)/$(1)-source
+	@cd $(EQUIV_FROZEN_WORK)/$(1)-source && $(REF_EXE) ref --top $(1) --threads $(EQUIV_THREADS) \
+	  $(addprefix --lib ,$(call equiv_libs,$(1))) \
+	  $(addprefix --blackbox ,$(BLACKBOXES_$(1))) \
+	  --remove-port scan_out \
+	  --findings $(EQUIV_FROZEN_WORK)/$(1)/in/findings.txt \
+	  -o $(EQUIV_FROZEN_WORK)/$(1)/in/ref.v \
+	  $$$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json) \
+	  > $(EQUIV_FROZEN_WORK)/$(1)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_FROZEN_WORK)/$(1)/ref.log; exit 1; }
+	$(call equiv_job,$(1),$(EQUIV_FROZEN_NETLIST_$(1)),$(EQUIV_FROZEN_WORK)/$(1))
+	$(if $(EQUIV_FROZEN_RENAMES_$(1)),@$(PYTHON) tools/equiv/rename_registers.py --rules $(EQUIV_FROZEN_RENAMES_$(1)) \
+	  $(EQUIV_FROZEN_WORK)/$(1)/in/netlist.v $(EQUIV_FROZEN_WORK)/$(1)/in/netlist.v)
+
+equiv-frozen-$(1): equiv-frozen-inputs-$(1)
+	$(call equiv_run,$(EQUIV_FROZEN_WORK)/$(1),0)
+
+equiv-frozen-fault-$(1): equiv-frozen-inputs-$(1)
+	rm -rf $(EQUIV_FROZEN_WORK)/$(1)-fault
+	mkdir -p $(EQUIV_FROZEN_WORK)/$(1)-fault/in
+	cp $(EQUIV_FROZEN_WORK)/$(1)/in/ref.v $(EQUIV_FROZEN_WORK)/$(1)/in/ref.v.boxes $(EQUIV_FROZEN_WORK)/$(1)-fault/in/
+	cp $(EQUIV_FROZEN_WORK)/$(1)/job.yaml $(EQUIV_FROZEN_WORK)/$(1)-fault/
+	$(PYTHON) tests/swap_gate_pins.py --cell $(EQUIV_FAULT_CELL_$(1)) \
+	  --pins $(EQUIV_FAULT_PINS_$(1)) --feeds D --index $(EQUIV_FAULT_INDEX) \
+	  $(addprefix --register ,$(EQUIV_FAULT_REGISTER_$(1))) \
+	  $(EQUIV_FROZEN_WORK)/$(1)/in/netlist.v $(EQUIV_FROZEN_WORK)/$(1)-fault/in/netlist.v
+	$(call equiv_run,$(EQUIV_FROZEN_WORK)/$(1)-fault,1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call frozen_commands,$(level))))
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
