@@ -65,6 +65,15 @@ set_output_delay {*}$core -max 553.0 [get_ports log_ready]
 set_output_delay {*}$core -min 0.0   [get_ports log_ready]
 
 # ----------------------------------------------------------------------------
+# Lite clock phase (west, clk)
+# ----------------------------------------------------------------------------
+
+# The divider phase comes from the chip's clock controller beside clk, so
+# it takes the west edge's clk input budget.
+set_input_delay  {*}$core -max 553.0 [get_ports lite_phase]
+set_input_delay  {*}$core -min 0.0   [get_ports lite_phase]
+
+# ----------------------------------------------------------------------------
 # Retire (west, clk)
 # ----------------------------------------------------------------------------
 
@@ -95,10 +104,6 @@ set_input_delay  {*}$lite -max 680.0 $lite_inputs
 set_input_delay  {*}$lite -min 0.0   $lite_inputs
 set_output_delay {*}$lite -max 680.0 $lite_outputs
 set_output_delay {*}$lite -min 0.0   $lite_outputs
-
-# The phase pin comes from the chip's clock controller on clk.
-set_input_delay  {*}$core -max 680.0 [get_ports lite_phase]
-set_input_delay  {*}$core -min 0.0   [get_ports lite_phase]
 
 # ----------------------------------------------------------------------------
 # Resets (west and south, asynchronous)

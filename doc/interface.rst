@@ -33,11 +33,15 @@ Port            Dir   Width  Description
 ``clk``         in    1      core clock, 1.175 GHz (851 ps)
 ``rst_n``       in    1      core reset, active low, asynchronous to ``clk``
 ``lite_rst_n``  in    1      AXI4-Lite reset (ARESETn), active low, asynchronous
-``lite_phase``  in    1      phase of the AXI4-Lite master clock, on ``clk``
+``lite_phase``  in    1      divider phase from the clock controller, on ``clk``
 ``scan_en``     in    1      scan shift enable
 ``scan_in``     in    12     scan chain inputs
 ``scan_out``    out   12     scan chain outputs (no function outside shift)
 =============== ===== ====== ===================================================
+
+``clk`` and ``lite_phase`` enter side by side at the middle of the west
+edge, because the chip's clock controller drives both. ``lite_phase`` is
+timed against ``clk`` with the west edge's input budget of 553 ps.
 
 2.2 Log link (west edge)
 ------------------------

@@ -105,14 +105,15 @@ uncertainty, is derived in the following table.
 Interface        Edge     Budget (ps)  Clock     Left inside (ps)
 ================ ======== ============ ========= =========================
 Log link         west     553          clk       851 - 553 - 25 = 273
+Lite clock phase west     553          clk       851 - 553 - 25 = 273
 Retire           west     400          clk       851 - 400 - 25 = 426
 AXI4 read        north    425          clk       851 - 425 - 25 = 401
 AXI4-Lite        south    680          lite_clk  1702 - 680 - 25 = 997
 ================ ======== ============ ========= =========================
 
 The link's 273 ps holds a pin-to-flop wire and a flop setup, so every link
-input is captured in a flop at the west pins and ``log_ready`` leaves
-straight from a flop. Every partition port is a flop at the pin on both
+input and ``lite_phase`` is captured in a flop at the west pins, and
+``log_ready`` leaves straight from a flop. Every partition port is a flop at the pin on both
 sides of the boundary, so each path across a boundary is one flop-to-flop
 hop that carries the wire and no logic.
 

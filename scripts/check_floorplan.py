@@ -50,11 +50,13 @@ TARGETS = {
             ("log_*", "west"),
             ("retire_*", "west"),
             ("clk", "west"),
+            ("lite_phase", "west"),
             ("rst_n", "west"),
             ("axi_*", "north"),
             ("lite_*", "south"),
             ("scan_*", "south"),
         ],
+        "pin_pairs": [("clk", "lite_phase", 6.0)],
         # Top-level chain ports of each partition instance.
         "chain_ports": {
             "u_tile0": (0, 1),
@@ -474,6 +476,18 @@ def check_pins(report, level, design):
     report.figure("pins_off_their_edge", len(misplaced), f"0 of {count}", not misplaced)
     for name, expected, found in misplaced[:10]:
         report.detail(f"{name} on {found}, expected {expected}")
+
+    # Pins that must stand side by side, such as the lite clock phase
+    # beside clk
+    for first, second, limit_um in TARGETS[level].get("pin_pairs", []):
+        boxes = [pin_box(design["pins"][name]) if name in design["pins"] and design["pins"][name]["shapes"]
+                 and design["pins"][name]["location"] is not None else None for name in (first, second)]
+        if None in boxes:
+            report.figure(f"{second}_from_{first}_um", "unplaced", f"at most {limit_um:g}", False)
+            continue
+        centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2) for box in boxes]
+        distance = (abs(centres[0][0] - centres[1][0]) + abs(centres[0][1] - centres[1][1])) / design["units"]
+        report.figure(f"{second}_from_{first}_um", round(distance, 2), f"at most {limit_um:g}", distance <= limit_um)
 
 
 def check_layers(report, level, design, settings, layers):
