@@ -11,9 +11,10 @@ Saitama-CHK checker array: floorplan
 
 The array is laid out in three levels. Four copies of the ``checker_tile``
 partition stand in two rows with the record channel between them, the
-``shared_icache`` partition stands above the upper row, and the top's own
-logic fills a strip along the west edge, next to the log link pins, and the
-channels between the partitions. Each floorplan follows the data flow from
+``shared_icache`` partition stands in a column east of the tile rows, and
+the top's own logic fills a strip along the west edge, next to the log
+link pins, the channels between the partitions and the rows below the
+cache. Each floorplan follows the data flow from
 its ports: records enter at the west pins, fan out through the channel into
 the tiles' port edges, and reach each checker's logs along a spine inside
 the tile. Every SRAM is upright (N or FN), because its supply pins are M4
@@ -36,7 +37,7 @@ Macro area is counted in the utilization, as sign-off counts it.
 Level           Cells    Registers   Cell area  Macro area  Core        Start util
                                      (um2)      (um2)       (um)        (%)
 =============== ======== =========== ========== =========== =========== ==========
-checker_tile    77,150   15,920      11,743     12,640      204.984 x   61.0
+checker_tile    77,150   15,920      11,743     12,640      201.744 x   62.0
                                                             194.94
 shared_icache   5,478    1,408       881        11,730      94.88 x     60.7
                                                             218.97
@@ -44,8 +45,12 @@ shared_icache   5,478    1,408       881        11,730      94.88 x     60.7
 
 The tile's cells average 0.140 um2 before the scan swap, as the plan
 assumed, and its count is 7% over the 72,000 estimate. The scan flops add
-about 1,040 um2, so the tile's core was widened from 192.78 um to keep its
-starting utilization at the 62% target. The cache holds a fifth of the planned cells,
+about 1,040 um2. The tile's core was first widened from 192.78 to
+204.984 um for them, which gave 61.0%, and was then narrowed to 201.744 um
+to start at the 62% target. Taking the 3.24 um from the height instead
+would have come off the spine, and global routing then led nets between
+bands through the gaps of the log macro columns (1,353 tracks of overflow
+against 9). The cache holds a fifth of the planned cells,
 so its outline is set by its macros and its spine rather than by its logic.
 Inside a partition no signal can cross a macro column, because the SRAMs
 block M1 to M4 and M5 runs north and south. Every net between the logic on
@@ -60,14 +65,14 @@ The cores are whole numbers of sites (0.054 um) and rows (0.27 um), with a
 3.1 Bands
 ---------
 
-Each checker owns a vertical band of 51.25 um, a quarter of the core width.
+Each checker owns a vertical band of 50.436 um, a quarter of the core width.
 Its two 256x128 log macros are stacked on the band's west side, mirrored
 (FN) so that their pins, all on one long edge, face the band's logic, and
 they reach the north edge of the core. Its 256x32 L0 macro stands on the
 band's east side, unmirrored with its pins facing west, back to back with
-the next band's log macros. Between them 26.17 um of rows hold the
+the next band's log macros. Between them 25.356 um of rows hold the
 checker's pipeline, log reader and log writer. Above the L0 macro the band
-widens to 34.53 um.
+widens to 33.716 um.
 
 The band widths are given in the following table.
 
@@ -75,7 +80,7 @@ The band widths are given in the following table.
 Column              Width (um) Contents
 =================== ========== ============================================
 Log macros          16.72      ``u_log_low`` (lower), ``u_log_high`` (upper)
-Logic               26.17      checker, log reader and writer, clock gate
+Logic               25.356     checker, log reader and writer, clock gate
 L0 macro            8.36       ``u_l0.u_data``, lowest 42 um only
 =================== ========== ============================================
 
@@ -168,36 +173,63 @@ rather than straight across the columns.
 5. Top level
 ============
 
-5.1 Partitions
+5.1 Outline
+-----------
+
+The top's outline is derived from the partitions, the channels and the
+top's own strip, as given in the following table. Every channel between
+partitions is 11.97 um, within the 12 um limit (the partitions snap to the
+0.048 um grid of their pins), and the core has a margin of 1.08 um.
+
+=================== =========================================== ============
+Direction           Parts                                        Size (um)
+=================== =========================================== ============
+Across              margin, west strip, tile, channel, tile,     567.756
+                    channel, cache, margin (1.08 + 40 +
+                    202.824 + 11.97 + 202.824 + 11.97 + 95.958
+                    + 1.08, rounded up to whole sites)
+Up                  margin, tile, record channel, tile, margin   406.35
+                    (1.08 + 196.02 + 11.97 + 196.02 + 1.08,
+                    rounded up to whole rows)
+=================== =========================================== ============
+
+The die is therefore 567.756 x 406.35 um (230,708 um2, against the goal of
+at most 240,000 um2), and its core 565.596 x 404.19 um (10474 sites, 1497
+rows). The cache column matches the tile rows in height: the cache
+(220.05 um), the 8.4 um strip for the AXI4 register slices above it, and
+176 um of the top's rows below it.
+
+5.2 Partitions
 --------------
 
-The die is 466.29 x 646.65 um and its core 464.13 x 644.49 um (8595
-sites, 2387 rows), with a margin of 1.08 um. The partitions are placed from
-the south-west corner of the core as given in the following table (x and y
-of the lower-left corner in um, after the snap to the 0.048 um grid of
-their pins).
+The partitions are placed from the south-west corner of the core as given
+in the following table (x and y of the lower-left corner in um, after the
+snap to the 0.048 um grid of their pins).
 
 =============== ========= ========= ============ ==========================
 Instance        x         y         Orientation  Ports face
 =============== ========= ========= ============ ==========================
-``u_tile2``     41.088    1.080     MX           record channel (north)
-``u_tile3``     259.152   1.080     MX           record channel (north)
-``u_tile0``     41.088    209.070   R0           record channel (south)
-``u_tile1``     259.152   209.070   R0           record channel (south)
-``u_icache``    41.088    417.072   R0           west strip, north pins
+``u_tile2``     41.080    1.080     MX           record channel (north)
+``u_tile3``     255.874   1.080     MX           record channel (north)
+``u_tile0``     41.080    209.070   R0           record channel (south)
+``u_tile1``     255.874   209.070   R0           record channel (south)
+``u_icache``    470.668   176.820   R0           fill channel (west), north
 =============== ========= ========= ============ ==========================
 
-The channels are 12.000 um between the tile columns, 11.970 um between
-the tile rows (the record channel) and 11.982 um below the cache, within
-the 12 um limit. The west strip is 40 um wide and holds the link capture
-flops, the dispatcher, the retire unit, the fill fabric and, at its south
-end, the AXI4-Lite registers. The record and status stages of every tile
-lie in the record channel. A strip of 8.4 um above the cache holds the
-AXI4 register slices. East of the cache, a region of about 328 x 220 um is
-left empty, to the top's logic and to routing. It is the cost of the tall
-cache, which keeps the cache routable inside its five layers.
+The west strip is 40 um wide. It holds the link capture flops, the
+dispatcher and the ready flop beside the link pins at the middle of the
+edge, and at its south end the retire unit and the AXI4-Lite registers,
+which a placement region keeps together (the respin's timeout status runs
+from one to the other through spare cells alone). The record and status
+stages of every tile lie in the record channel. The cache's fill ports
+stand at the top of its west edge, where the data and tag macros leave
+room for pins, so the fill fabric's cache-side registers lie in the
+channel between tile 1 and the cache, and its tile-side registers at the
+record channel. The fill path between them (about 200 um) is registered
+at both ends. The rows below the cache hold the rest of the fill fabric,
+where the record channel ends.
 
-5.2 Pins
+5.3 Pins
 --------
 
 The top's pins are placed by edge as given in the following table.
@@ -205,11 +237,18 @@ The top's pins are placed by edge as given in the following table.
 =================================== ======= ===============================================
 Ports                               Edge    Position
 =================================== ======= ===============================================
-``clk``, ``rst_n``, ``log_*``,      west    220 um centred on the record channel
-``retire_*``
+``clk``, ``lite_phase``             west    side by side, 4 um at the record channel
+``log_*``, ``rst_n``                west    220 um centred on the record channel
+``retire_*``                        west    lower part of that stretch
 ``axi_*``                           north   middle half of the cache's width
-``lite_*``, ``scan_*``              south   first 60 um from the west corner
+``lite_*``, tile ``scan_*``         south   first 60 um from the west corner
+cache ``scan_in``, ``scan_out``     south   under the cache column
+``scan_en``                         south   10 um at the middle of the edge
 =================================== ======= ===============================================
+
+The cache's chain ports stand under the cache column and the scan enable
+at the middle of the edge, because from the west corner their wires to the
+cache's north-west corner took more than the period in the layout SDC.
 
 6. Port budgets
 ===============

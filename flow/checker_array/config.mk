@@ -23,12 +23,13 @@ export ADDITIONAL_GDS  = $(foreach level,checker_tile shared_icache,\
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core 464.13 x 644.49 um (8595 sites, 2387 rows). Across: the west strip
-# of 40 um, two tile columns and a 12 um channel. Up: two tile rows, the
-# record channel, the cache, the channel below it and an 8.4 um strip for
-# the AXI4 slices.
-export DIE_AREA            = 0 0 466.29 646.65
-export CORE_AREA           = 1.08 1.08 465.21 645.57
+# Core 565.596 x 404.19 um (10474 sites, 1497 rows). Across: the west
+# strip of 40 um, two tile columns, two 12 um channels and the cache
+# column. Up: two tile rows and the record channel, which the cache
+# column matches with the cache, the 8.4 um strip for the AXI4 slices
+# above it and the fill fabric's rows below it.
+export DIE_AREA            = 0 0 567.756 406.35
+export CORE_AREA           = 1.08 1.08 566.676 405.27
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/checker_array/pdn.tcl
@@ -41,6 +42,14 @@ export MAX_ROUTING_LAYER   = M7
 
 export PLACE_DENSITY       = 0.50
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/checker_array/fences.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top's registers are delayed after the tree to the mean arrival of the
+# partitions' registers at SS.
+export CLOCK_BALANCE_TCL = $(FLOW_DIR)/common/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,5 +1,5 @@
 # ============================================================================
-# fences.tcl : link and retire port registers beside their pins
+# fences.tcl : port registers, retire unit and lite registers
 # ============================================================================
 
 # The log link leaves 298 ps of the period inside the top, less the
@@ -38,7 +38,7 @@ set count 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match {u_dispatcher.capture_*} $name] || [string match {u_dispatcher.log_ready*} $name]
-            || [string match {u_retire_unit.retire_*} $name]} {
+            || [string match {u_retire_unit.retire_*} $name] || [string match {u_lite_clocking.phase_q*} $name]} {
         $group addInst $inst
         incr count
     }
@@ -47,3 +47,32 @@ if {$count == 0} {
     error "fences.tcl: no link port register found"
 }
 puts "fences: $count link and retire port registers beside the pins, y [expr {$pin_low / double($dbu)}] to [expr {$pin_high / double($dbu)}] um"
+
+# ----------------------------------------------------------------------------
+# Retire unit and lite registers
+# ----------------------------------------------------------------------------
+
+# The respin's timeout status runs from the retire unit's rollback cause to
+# the lite registers' read data through spare cells alone, so both units
+# share the south end of the west strip, above the AXI4-Lite pins.
+set south_w 40.0
+set south_h 130.0
+set region [odb::dbRegion_create $block retire_lite_fence]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [$core xMin] [$core yMin] \
+    [expr {[$core xMin] + round($south_w * $dbu)}] [expr {[$core yMin] + round($south_h * $dbu)}]
+set group [odb::dbGroup_create $region retire_lite_fence]
+
+set count 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {([string match {u_retire_unit.*} $name] && ![string match {u_retire_unit.retire_*} $name])
+            || [string match {u_lite_regs.*} $name]} {
+        $group addInst $inst
+        incr count
+    }
+}
+if {$count == 0} {
+    error "fences.tcl: no retire unit or lite register found"
+}
+puts "fences: $count retire unit and lite registers in the south [format %.0f $south_h] um of the west strip"

@@ -14,10 +14,16 @@ set core_y [expr {[$core yMin] / double($dbu)}]
 
 # The top's own logic takes a strip along the west edge, next to the link
 # pins. East of it stand two rows of tiles with the record channel between
-# them, and the cache above the upper row. Every channel is 12 um wide at
-# most: the partitions snap to the 0.048 um pin grid, so 11.97 um is asked.
+# them, and east of the tiles a column with the cache at its north end.
+# Every channel is 12 um wide at most: the partitions snap to the 0.048 um
+# pin grid, so 11.97 um is asked.
 set strip_w   40.0
 set channel   11.97
+
+# The AXI4 register slices stand in rows between the cache and the north
+# pins.
+set axi_strip 8.4
+set core_top  [expr {[$core yMax] / double($dbu)}]
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -56,15 +62,18 @@ foreach inst [$block getInsts] {
 # Cache
 # ----------------------------------------------------------------------------
 
-# The cache sits above tile 0, its fill ports facing the west strip and its
-# AXI4 ports facing the north pins.
+# The cache stands east of tile 1 with its north edge under the AXI4 pins.
+# Its fill ports at the top of its west edge face the channel beside it,
+# where the fill fabric's cache-side registers stand, and the rows below it
+# take the rest of the fill fabric where the record channel ends.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "shared_icache"} {
         continue
     }
     set name [$inst getName]
-    set x [expr {$core_x + $strip_w}]
-    set y [expr {$core_y + 2 * ($tile_h + $channel)}]
+    set cache_h [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set x [expr {$core_x + $strip_w + 2 * ($tile_w + $channel)}]
+    set y [expr {$core_top - $axi_strip - $cache_h}]
     place_macro -macro_name $name -location [list $x $y] -orientation R0
     $inst setPlacementStatus LOCKED
     puts "partition $name at $x $y R0"
