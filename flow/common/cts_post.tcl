@@ -166,6 +166,15 @@ read_sdc $::env(FUNCTIONAL_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level with partitions delays its own registers to theirs, which moves
+# the mean arrival, so the constraints are read once more.
+if {[info exists ::env(CLOCK_BALANCE_TCL)]} {
+    source $::env(CLOCK_BALANCE_TCL)
+    read_sdc $::env(FUNCTIONAL_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
