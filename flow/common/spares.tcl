@@ -338,11 +338,13 @@ proc spare_cluster {block name x0 y0 plan row_orients row_height tie_loads clock
 
 # Clusters beside the registers that the respin changes: the ready flop and
 # the free count it compares, the held rollback cause that the sticky bit
-# joins, and the read select that puts that bit on the register bus.
+# joins, and the read-data flop of bit 8, whose input the sticky bit joins.
+# The read data is anchored on that flop alone, because the read-data flops
+# follow the read pins and can stand far from the read select.
 set sites {
     ready      u_dispatcher.  3 {u_dispatcher.log_ready u_dispatcher.free_count}
     held_cause u_retire_unit. 3 {u_retire_unit.last_cause}
-    read_mux   u_lite_regs.   1 {u_lite_regs.read_select}
+    read_mux   u_lite_regs.   1 {u_lite_regs.lite_rdata[8]}
 }
 set site_sums [dict create]
 foreach {site unit count anchors} $sites {
@@ -357,7 +359,7 @@ foreach inst [$block getInsts] {
         lassign [dict get $site_sums $site] units cells sum_x sum_y
         incr units
         foreach anchor $anchors {
-            if {[string first $anchor $name] == 0} {
+            if {[string first $anchor [string map {\\ {}} $name]] == 0} {
                 set box [$inst getBBox]
                 incr cells
                 set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
