@@ -32,7 +32,7 @@ flow_output  = $(call flow_results,$(1))/$(2)
 
 include tools/equiv/equiv.mk
 
-.PHONY: all ci check model flat-timing
+.PHONY: all ci check model flat-timing signoff
 .PHONY: $(STAGES) views early
 .PHONY: $(foreach stage,$(STAGES) views early check,$(addprefix $(stage)-,$(LEVELS)))
 
@@ -195,3 +195,81 @@ build-views-$(1):
 endef
 
 $(foreach level,$(PARTITIONS),$(eval $(call view_commands,$(level))))
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS and views, the sign-off command runs whole
+# on each level, the partitions side by side and the top after both, and
+# the project's own checks follow. The partitions' runs take about 60 and
+# 20 minutes, the top's about 90. Each step runs even where an earlier one
+# failed, so that every step reports, and the target fails at the end if a
+# step failed or a level is not SIGNOFF PASS (OPEN exits 0 but is not
+# signed off).
+SIGNOFF_OUT     := build/signoff
+SIGNOFF_LOGS    := $(SIGNOFF_OUT)/logs
+SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
+
+SIGNOFF_JOBS_checker_tile  := 4
+SIGNOFF_JOBS_shared_icache := 3
+SIGNOFF_JOBS_checker_array := 12
+
+SIGNOFF_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck flat-timing \
+                  $(addprefix spare-share-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) figures
+
+# Step commands
+SIGNOFF_COMMAND_build       = $(MAKE) --no-print-directory -j3 gds views
+SIGNOFF_COMMAND_xcheck      = $(MAKE) --no-print-directory xcheck
+SIGNOFF_COMMAND_flat-timing = $(MAKE) --no-print-directory flat-timing
+SIGNOFF_COMMAND_figures     = $(PYTHON) scripts/figures.py --csv $(SIGNOFF_OUT)/figures.csv
+$(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_signoff-$(level) = \
+  signoff run signoff/$(level).toml --record -j $(SIGNOFF_JOBS_$(level)) --out $(SIGNOFF_OUT)/$(level)))
+# The chains are shifted in the routed netlist, as they ship.
+$(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_scan-shift-$(level) = \
+  $(PYTHON) scripts/scan_shift.py $(level) --threads 2 \
+    --netlist build/$(level)/$(level)_final.v --def build/$(level)/$(level)_final.def))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_spare-share-$(level) = \
+  $(PYTHON) scripts/spare_share.py $(addprefix --lef ,$(VIEW_LEFS_$(level))) build/$(level)/$(level)_final.def))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_floorplan-$(level) = \
+  $(PYTHON) scripts/check_floorplan.py $(level) build/$(level)/$(level)_placed.def))
+
+SIGNOFF_STEPS  := $(addprefix signoff-step-,build $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS))
+
+.PHONY: $(SIGNOFF_STEPS)
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@: > $(SIGNOFF_SUMMARY)
+	@echo "signoff: summary in $(SIGNOFF_SUMMARY)"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-step-build; \
+	$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-signoff-,$(PARTITIONS)); \
+	$(MAKE) --no-print-directory signoff-step-signoff-checker_array; \
+	$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-,$(SIGNOFF_CHECKS)); \
+	seconds=$$(( $$(date +%s) - start )); \
+	failed=$$(grep -c "^FAIL" $(SIGNOFF_SUMMARY)); \
+	steps=$$(grep -c "^pass\|^FAIL" $(SIGNOFF_SUMMARY)); \
+	printf "%d steps, %d failed, %dh%02dm in all\n" $$steps $$failed $$((seconds / 3600)) $$((seconds % 3600 / 60)) \
+	  >> $(SIGNOFF_SUMMARY); \
+	echo; cat $(SIGNOFF_SUMMARY); \
+	test $$failed -eq 0 && test $$steps -eq $(words $(SIGNOFF_STEPS))
+
+# A step always ends with exit 0 and leaves its result in the summary. A
+# sign-off run passes only with exit 0 and the verdict SIGNOFF PASS.
+$(SIGNOFF_STEPS): signoff-step-%:
+	@log=$(SIGNOFF_LOGS)/$*.log; \
+	echo "signoff: $* started, log $$log"; \
+	start=$$(date +%s); \
+	( $(SIGNOFF_COMMAND_$*) ) > $$log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	result=pass; \
+	test $$status -eq 0 || result=FAIL; \
+	detail="exit $$status"; \
+	case $* in signoff-*) \
+	  verdict=$$(grep -E "^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)\b" $$log | tail -1); \
+	  detail="$${verdict:-no verdict line} (exit $$status)"; \
+	  echo "$$verdict" | grep -qE "^SIGNOFF PASS\b" || result=FAIL ;; \
+	esac; \
+	printf "%-4s  %-28s %4dm%02ds  %s\n" $$result $* $$((seconds / 60)) $$((seconds % 60)) "$$detail" \
+	  | tee -a $(SIGNOFF_SUMMARY)
