@@ -225,10 +225,11 @@ SIGNOFF_COMMAND_flat-timing = $(MAKE) --no-print-directory flat-timing
 SIGNOFF_COMMAND_figures     = $(PYTHON) scripts/figures.py --csv $(SIGNOFF_OUT)/figures.csv
 $(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_signoff-$(level) = \
   signoff run signoff/$(level).toml --record -j $(SIGNOFF_JOBS_$(level)) --out $(SIGNOFF_OUT)/$(level)))
-# The chains are shifted in the routed netlist, as they ship.
+# The chains are shifted in the routed netlist, as they ship. The simulator
+# runs in the scratch folder, so the paths must be absolute.
 $(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_scan-shift-$(level) = \
   $(PYTHON) scripts/scan_shift.py $(level) --threads 2 \
-    --netlist build/$(level)/$(level)_final.v --def build/$(level)/$(level)_final.def))
+    --netlist $(PROJECT_DIR)/build/$(level)/$(level)_final.v --def $(PROJECT_DIR)/build/$(level)/$(level)_final.def))
 $(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_spare-share-$(level) = \
   $(PYTHON) scripts/spare_share.py $(addprefix --lef ,$(VIEW_LEFS_$(level))) build/$(level)/$(level)_final.def))
 $(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_floorplan-$(level) = \
