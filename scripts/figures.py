@@ -21,6 +21,7 @@ PROJECT = floorplan.PROJECT
 LEVELS = ("checker_tile", "shared_icache", "checker_array")
 PARTITIONS = ("checker_tile", "shared_icache")
 CORNERS = (("SS", "slow"), ("FF", "fast"))
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -185,11 +186,13 @@ def starting_utilization(table, level, build, masters):
     table.add(level, "starting_utilization_pct", "placed", float(value), target, passed, note)
 
 
+# Final utilization counts every placed cell but fill and decaps, taps
+# included, as the sign-off command's utilisation figure does.
 def final_utilization(table, level, design, masters):
     cells = 0.0
     macros = 0.0
     for component in design["components"].values():
-        if floorplan.PHYSICAL.match(component["master"]):
+        if FILL.match(component["master"]):
             continue
         master = masters[component["master"]]
         area = master["size"][0] * master["size"][1]
