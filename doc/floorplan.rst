@@ -305,24 +305,26 @@ rules' values. The top's share of the IR-drop limit is 2.0%.
 The partitions route signals and clocks on M2 to M5, and the top on M2 to
 M7. Partition pins are on M4 (east and west edges) and M5 (north and south
 edges). Clocks use M4 and up. For global routing the platform holds back a
-quarter of every layer. Inside a partition M4 and M5 carry no cell pins,
-so their reserve is 10%, with 20% on M3 and 25% on M2. The partitions'
-global routes end with some overflow at the foot of the bands (under 0.2%
-of the demand), which is accepted, and detailed routing must end with no
-violation. Nets between bands that global routing sends through the gap
-between the stacked log macros can come out of detailed routing round the
-columns, hundreds of microns long, so timing is repaired once more on the
-extracted, routed design.
+quarter of every layer. Layers that reach no cell pin keep 10%: M4 and M5
+inside a partition, and M6 and M7 at the top. M3 keeps 20% and M2 25%.
+Global routing still ends with some overflow at every level, on single
+gcell edges beside macro pin edges in the tile, where the two data macros
+of each cache column meet, and beside the tiles' fill ports at the top.
+The global route is accepted with it, and detailed routing must end with
+no violation. Nets between bands that global routing sends through the
+gap between the stacked log macros can come out of detailed routing round
+the columns, hundreds of microns long, so timing is repaired once more on
+the extracted, routed design.
 
 9. Clock trees
 ==============
 
-Each level's tree is built from LVT buffers (BUFx12f, BUFx8, BUFx6f and
+Each level's tree is built from SLVT buffers (BUFx12f, BUFx8, BUFx6f and
 BUFx4f) with a skew bound of 30 ps, and the timing repair after it leaves
 the tree alone (no useful skew), because the port registers must stay
 within 5% of the period or 30 ps of their mean arrival. The RVT buffers
-gave the tile a tree of 534 to 543 ps at SS; the LVT ones about 350 ps,
-which the top must match and on which the 5% derates act.
+gave the tile a tree of 534 to 543 ps at SS; SLVT ones about 290 ps, which
+the top must match and on which the 5% derates act.
 
 The SRAM clock pins are taken off their nets before the tree is built, so
 that the tree builder does not give them a macro tree of their own. After
@@ -337,5 +339,14 @@ lead of every SRAM at FF is written by the clock report of each level.
 
 The top's tree is driven from the clock pin at the middle of the west edge
 and balanced against each partition's internal insertion delay, which the
-partition's timing view gives as its clock tree path. The lite clock's
-gate output is a branch of the same tree.
+partition's timing view gives as its clock tree path. The tree builder
+reads that delay at one corner, so after the tree the top's registers are
+delayed by a buffer at the head of every branch that reaches no partition,
+until their mean arrival at SS is within 6 ps of the partitions' registers
+(each partition's clock pin arrival plus the mean register arrival of its
+own routed clock report, weighted by register count). Port budgets count
+from the mean arrival at the port registers, and flat timing takes that
+mean over every register of the array, so an early top moved port slack
+there. The lite clock's gate output is a branch of the same tree. The
+insertion delay and skew of every clock at SS and FF are written by each
+level's clock report and gathered by the figures script.
