@@ -1,0 +1,128 @@
+# ============================================================================
+# respin.tcl : revision B from the routed revision A top
+# ============================================================================
+
+set project  $::env(PROJECT_DIR)
+set base     $::env(ECO_BASE)
+set out      $::env(ECO_OUT)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out
+
+# ----------------------------------------------------------------------------
+# Libraries and design
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach {corner flavour} {slow SS fast FF} {
+    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${flavour}_nldm_*.lib*] {
+        read_liberty -corner $corner $lib
+    }
+    foreach views $::env(ECO_VIEWS) {
+        foreach lib [glob $views/*_$corner.lib] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+read_db $base/6_final.odb
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $base/6_final.sdc
+source $platform/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Timing before the edits
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+proc respin_slack {end delay corner} {
+    get_property [lindex [find_timing_paths -path_delay $delay -corner $corner -to $end] 0] slack
+}
+
+proc respin_summary {file names} {
+    set handle [open $file w]
+    foreach name $names {
+        set iterm [eco_pin [eco_register $name] D]
+        set end [get_pins "[[$iterm getInst] getName]/D"]
+        puts $handle [format "%-34s setup_slow %8.1f  hold_slow %8.1f  hold_fast %8.1f" $name \
+            [respin_slack $end max slow] [respin_slack $end min slow] [respin_slack $end min fast]]
+    }
+    puts $handle [format "%-34s setup_slow %8.1f  hold_slow %8.1f  hold_fast %8.1f" "whole design" \
+        [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+    close $handle
+    puts [exec cat $file]
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+set_routing_layers -signal M2-M7
+source $project/flow/common/grt_layers.tcl
+global_route -start_incremental -allow_congestion
+
+source $project/flow/eco/eco_common.tcl
+respin_summary $out/timing_before.rpt {u_dispatcher.log_ready u_lite_regs.lite_rdata[8]}
+
+source $project/flow/eco/ready_threshold.tcl
+source $project/flow/eco/timeout_status.tcl
+
+puts "respin: spares used"
+foreach line $::eco_log {
+    puts "respin:   $line"
+}
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+# Every net whose pins changed loses its wires and is routed again. The
+# spares' pins are on M1 like every cell's, so routing starts at M2 and a
+# via into a pin is kept inside the pin shape, which leaves M1 as drawn.
+foreach net $::eco_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "respin: [llength $::eco_nets] nets to route again"
+global_route -end_incremental
+
+set drc_report $out/route_drc.rpt
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 \
+    -output_drc $drc_report -or_seed $::env(OR_SEED) -verbose 1
+set handle [open $drc_report]
+set violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+puts "respin: $violations router violations"
+
+write_db      $out/6_final.odb
+write_def     $out/checker_array_final.def
+write_verilog $out/checker_array_final.v
+
+# ----------------------------------------------------------------------------
+# Timing of the touched paths
+# ----------------------------------------------------------------------------
+
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+set names {u_dispatcher.log_ready u_retire_unit.last_timeout u_lite_regs.lite_rdata[8]}
+set ends [lmap name $names {get_pins "[[eco_register $name] getName]/D"}]
+
+set report $out/timing.rpt
+set handle [open $report w]
+close $handle
+foreach end $ends {
+    report_checks -path_delay max -corner slow -to $end -fields {slew cap} -digits 1 >> $report
+    report_checks -path_delay min -corner slow -to $end -digits 1 >> $report
+    report_checks -path_delay min -corner fast -to $end -digits 1 >> $report
+}
+set status_out [get_pins "[[eco_register u_retire_unit.last_timeout] getName]/QN"]
+report_checks -path_delay max -corner slow -through $status_out -group_path_count 3 -fields {slew cap} -digits 1 >> $report
+report_checks -path_delay min -corner fast -through $status_out -group_path_count 3 -digits 1 >> $report
+
+respin_summary $out/timing_summary.rpt $names

@@ -1,0 +1,133 @@
+# ============================================================================
+# timeout_status.tcl : sticky timeout bit, read as ROLLBACK bit 8
+# ============================================================================
+
+# The cause code that the rollback loads is taken from the D pins of the
+# held cause flops, which carry it while rollback_q is high. CAUSE_TIMEOUT
+# is 13 (1101).
+set cause_flops {}
+for {set bit 0} {$bit < 4} {incr bit} {
+    lappend cause_flops [eco_register u_retire_unit.last_cause\[$bit\]]
+}
+set cause_inputs [lmap flop $cause_flops {[eco_pin $flop D] getNet}]
+set cause_near   [eco_centroid [lmap flop $cause_flops {eco_centre $flop}]]
+
+# ----------------------------------------------------------------------------
+# Spare flop
+# ----------------------------------------------------------------------------
+
+# The flop must hang on a leaf of clk (no clock gate between it and the
+# port) and sit in a scan chain already.
+proc timeout_clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [eco_driver $net]
+        if {$driver eq {}} {
+            return {}
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|CLKBUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return "gated by [$inst getName]"
+        }
+        set net [[lindex [lmap iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set iterm
+        }] 0] getNet]
+    }
+    return {}
+}
+
+set status_flop [eco_take {^SDFH} $cause_near "status flop"]
+set root [timeout_clock_root [[eco_pin $status_flop CLK] getNet]]
+if {$root ne "clk"} {
+    error "timeout_status: spare flop [$status_flop getName] is not on a clk leaf ($root)"
+}
+set scan_in [[eco_pin $status_flop SI] getNet]
+if {$scan_in eq "NULL" || [eco_driver $scan_in] eq {}} {
+    error "timeout_status: spare flop [$status_flop getName] is in no scan chain"
+}
+set status_q [[eco_pin $status_flop QN] getNet]
+if {$status_q eq "NULL"} {
+    error "timeout_status: spare flop [$status_flop getName] has no QN net"
+}
+
+# ----------------------------------------------------------------------------
+# Next state
+# ----------------------------------------------------------------------------
+
+# last_timeout <= !rst_n ? 0 : rollback_q ? (cause == 13) : last_timeout
+#
+# The cause arrives late through the checker multiplexer, so it is decoded
+# in two levels, from the complement where an inverter drives the D pin.
+# The last gate selects without a further inverter:
+# D = ~((rollback & ~timeout) | (~rollback & ~(rst_n & last_timeout))).
+proc timeout_complement {net near name} {
+    set driver [eco_driver $net]
+    if {$driver ne {} && [regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                return [$iterm getNet]
+            }
+        }
+    }
+    eco_spare_gate {^INVx} $near [list A $net] $name "status decode"
+}
+
+lassign $cause_inputs cause0 cause1 cause2 cause3
+set cause0_n [timeout_complement $cause0 $cause_near eco_status_cause0_n]
+set cause2_n [timeout_complement $cause2 $cause_near eco_status_cause2_n]
+set cause3_n [timeout_complement $cause3 $cause_near eco_status_cause3_n]
+
+set reset_flop    [eco_register u_core_reset.second_n]
+set rollback_flop [eco_register u_retire_unit.rollback_q]
+set out_of_reset  [eco_signal $reset_flop 1 $cause_near]
+if {$out_of_reset eq {}} {
+    set out_of_reset [eco_spare_gate {^INVx} $cause_near [list A [eco_signal $reset_flop 0 $cause_near]] \
+        eco_status_reset "status hold"]
+}
+set rollback [eco_signal $rollback_flop 1 $cause_near]
+set holding  [eco_signal $rollback_flop 0 $cause_near]
+if {$rollback eq {}} {
+    set rollback [eco_spare_gate {^INVx} $cause_near [list A $holding] eco_status_rollback "status select"]
+}
+set status_value [eco_spare_gate {^INVx} $cause_near [list A $status_q] eco_status_value "status copy"]
+
+set high      [eco_spare_gate {^NOR2x} $cause_near [list A $cause3_n B $cause2_n] eco_status_cause_high "status decode"]
+set low       [eco_spare_gate {^NOR2x} $cause_near [list A $cause1 B $cause0_n] eco_status_cause_low "status decode"]
+set other     [eco_spare_gate {^NAND2x} $cause_near [list A $high B $low] eco_status_other "status decode"]
+set dropped   [eco_spare_gate {^NAND2x} $cause_near [list A $out_of_reset B $status_value] eco_status_dropped "status hold"]
+set next      [eco_spare_gate {^AOI22x} $cause_near [list A1 $rollback A2 $other B1 $holding B2 $dropped] eco_status_next "status select"]
+eco_connect [eco_pin $status_flop D] $next
+
+# The flop takes the patched RTL's register name, with the kind suffix
+# that synthesis gives its neighbours of the same reset and enable.
+set cause_name [[lindex $cause_flops 0] getName]
+set status_name "u_retire_unit.last_timeout[string range $cause_name [string first "\$" $cause_name] end]"
+if {[$::eco_block findInst $status_name] ne "NULL"} {
+    error "timeout_status: $status_name exists already"
+}
+puts "timeout_status: [$status_flop getName] becomes $status_name"
+$status_flop rename $status_name
+dict set ::eco_registers u_retire_unit.last_timeout $status_flop
+
+# ----------------------------------------------------------------------------
+# Read path
+# ----------------------------------------------------------------------------
+
+# lite_rdata[8] loads read_value[8] while lite_arready is high and holds
+# otherwise, so ORing (lite_arready & read_select[5] & last_timeout) into
+# its D adds the bit to the ROLLBACK read alone.
+set data_flop  [eco_register u_lite_regs.lite_rdata\[8\]]
+set data_pin   [eco_pin $data_flop D]
+set data_old   [$data_pin getNet]
+set data_near  [eco_centre $data_flop]
+set not_ready  [eco_signal [eco_register u_lite_regs.lite_arready] 0 $data_near]
+set not_select [eco_signal [eco_register u_lite_regs.read_select\[5\]] 0 $data_near]
+
+set reading     [eco_spare_gate {^NOR2x} $data_near [list A $not_ready B $not_select] eco_status_read "read bit 8"]
+set data_next_n [eco_spare_gate {^AOI21x} $data_near [list A1 $reading A2 $status_value B $data_old] eco_status_data_n "read bit 8"]
+set data_next   [eco_spare_gate {^INVx} $data_near [list A $data_next_n] eco_status_data "read bit 8"]
+eco_connect $data_pin $data_next
