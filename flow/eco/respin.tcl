@@ -66,8 +66,15 @@ global_route -start_incremental -allow_congestion
 source $project/flow/eco/eco_common.tcl
 respin_summary $out/timing_before.rpt {u_dispatcher.log_ready u_lite_regs.lite_rdata[8]}
 
-source $project/flow/eco/ready_threshold.tcl
-source $project/flow/eco/timeout_status.tcl
+# Both changes by default. One alone gives the partial databases that the
+# equivalence check must find unequal.
+set changes {ready_threshold timeout_status}
+if {[info exists ::env(ECO_CHANGES)] && $::env(ECO_CHANGES) ne ""} {
+    set changes $::env(ECO_CHANGES)
+}
+foreach change $changes {
+    source $project/flow/eco/$change.tcl
+}
 
 puts "respin: spares used"
 foreach line $::eco_log {
@@ -110,7 +117,12 @@ write_verilog $out/checker_array_final.v
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
-set names {u_dispatcher.log_ready u_retire_unit.last_timeout u_lite_regs.lite_rdata[8]}
+set names {}
+foreach name {u_dispatcher.log_ready u_retire_unit.last_timeout u_lite_regs.lite_rdata[8]} {
+    if {[dict exists $::eco_registers $name]} {
+        lappend names $name
+    }
+}
 set ends [lmap name $names {get_pins "[[eco_register $name] getName]/D"}]
 
 set report $out/timing.rpt
@@ -121,8 +133,10 @@ foreach end $ends {
     report_checks -path_delay min -corner slow -to $end -digits 1 >> $report
     report_checks -path_delay min -corner fast -to $end -digits 1 >> $report
 }
-set status_out [get_pins "[[eco_register u_retire_unit.last_timeout] getName]/QN"]
-report_checks -path_delay max -corner slow -through $status_out -group_path_count 3 -fields {slew cap} -digits 1 >> $report
-report_checks -path_delay min -corner fast -through $status_out -group_path_count 3 -digits 1 >> $report
+if {"u_retire_unit.last_timeout" in $names} {
+    set status_out [get_pins "[[eco_register u_retire_unit.last_timeout] getName]/QN"]
+    report_checks -path_delay max -corner slow -through $status_out -group_path_count 3 -fields {slew cap} -digits 1 >> $report
+    report_checks -path_delay min -corner fast -through $status_out -group_path_count 3 -digits 1 >> $report
+}
 
 respin_summary $out/timing_summary.rpt $names
