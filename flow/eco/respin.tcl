@@ -140,3 +140,18 @@ if {"u_retire_unit.last_timeout" in $names} {
 }
 
 respin_summary $out/timing_summary.rpt $names
+
+# Worst slack through each new net of the ECO
+set handle [open $out/timing_new_nets.rpt w]
+foreach net $::eco_nets {
+    set name [$net getName]
+    if {![string match eco_* $name] || [llength [$net getITerms]] < 2} {
+        continue
+    }
+    set through [get_nets $name]
+    set setup [get_property [lindex [find_timing_paths -path_delay max -corner slow -through $through] 0] slack]
+    set hold  [get_property [lindex [find_timing_paths -path_delay min -corner fast -through $through] 0] slack]
+    puts $handle [format "%-24s setup_slow %8.1f  hold_fast %8.1f" $name $setup $hold]
+}
+close $handle
+puts [exec cat $out/timing_new_nets.rpt]
