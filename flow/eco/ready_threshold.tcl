@@ -85,12 +85,14 @@ dict for {name inst} $own {
 # Each compare must be "no guard set and fewer than T free" for some T,
 # which is checked on every value of its support.
 proc ready_threshold_of {net bits guards} {
-    set support [eco_support $net]
+    # Every bit of the count is varied, also one that the net ignores, or
+    # "fewer than 10" could not be told from "fewer than 9".
+    set inputs [lsort -unique [concat [eco_support $net] $bits $guards]]
     set table {}
-    for {set pattern 0} {$pattern < (1 << [llength $support])} {incr pattern} {
+    for {set pattern 0} {$pattern < (1 << [llength $inputs])} {incr pattern} {
         set values [dict create]
         set index 0
-        foreach item $support {
+        foreach item $inputs {
             dict set values $item [expr {($pattern >> $index) & 1}]
             incr index
         }
