@@ -112,6 +112,7 @@ if {[$::eco_block findInst $status_name] ne "NULL"} {
 puts "timeout_status: [$status_flop getName] becomes $status_name"
 $status_flop rename $status_name
 dict set ::eco_registers u_retire_unit.last_timeout $status_flop
+$status_q rename eco_status_last_timeout_n
 
 # ----------------------------------------------------------------------------
 # Read path
