@@ -10,6 +10,7 @@ ECO_GDS_A    ?= $(ECO_BASE)/6_final.gds
 ECO_PART_GDS ?= $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/$(level)/results/asap7/$(level)/base/6_final.gds)
 ECO_OUT      := $(PROJECT_DIR)/$(ECO_DIR)/checker_array
 ECO_CHANGES  ?=
+ECO_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
 ECO_PDK      := $(FLOW_HOME)/platforms/asap7
 ECO_SEED     := $(shell sed -n "s/^export OR_SEED *= *//p" flow/common/settings.mk)
 
@@ -42,7 +43,7 @@ ECO_LEFS := $(ECO_PDK)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(E
 ECO_CELL_GDS := $(foreach flavour,R L SL,$(ECO_PDK)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
 eco-gds:
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PDK)/KLayout/asap7.lyt \
+	$(ECO_PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ECO_PDK)/KLayout/asap7.lyt \
 	  --output $(ECO_OUT)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_OUT)
 	cd $(ECO_OUT) && GDS_ALLOW_EMPTY="fakeram.*" QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=checker_array \
 	  -rd in_def=$(ECO_OUT)/checker_array_final.def \
@@ -57,5 +58,5 @@ eco-gds:
 # ----------------------------------------------------------------------------
 
 eco-xor:
-	$(PYTHON_EXE) scripts/xor_below_v1.py --top checker_array \
+	$(ECO_PYTHON) scripts/xor_below_v1.py --top checker_array \
 	  --csv $(ECO_OUT)/xor_below_v1.csv $(ECO_GDS_A) $(ECO_OUT)/6_final.gds
