@@ -91,11 +91,8 @@ proc eco_centroid {points} {
 # Copies of a register's value
 # ----------------------------------------------------------------------------
 
-# The flops have only QN. Buffers and inverters behind it carry copies of
-# either polarity; VALUE 1 asks for the register's value, 0 for QN's. The
-# copy with a pin nearest to NEAR is taken, so a tap does not cross the die
-# when a buffered copy already runs beside the gate. Returns {} if no copy
-# of that polarity exists.
+# The flops have only QN. The buffers and inverters behind it carry copies
+# of either polarity, listed as the net and whether it is inverted from QN.
 proc eco_copies {inst} {
     set start [[eco_pin $inst QN] getNet]
     set copies [list [list $start 0]]
@@ -136,6 +133,10 @@ proc eco_net_distance {net near} {
     return $best
 }
 
+# VALUE 1 asks for the register's value and 0 for its complement. The copy
+# with a pin nearest to NEAR is taken, so that a tap does not cross the die
+# where a buffered copy already runs beside the gate. Returns {} if no copy
+# of that polarity exists.
 proc eco_signal {inst value near} {
     set best {}
     set best_distance Inf
@@ -213,28 +214,34 @@ foreach inst [$::eco_block getInsts] {
 }
 puts "eco: [llength $::eco_spares] spare cells found"
 
-# Takes the free spare of a master matching PATTERN nearest to NEAR.
-proc eco_take {pattern near purpose} {
-    set best {}
-    set best_distance Inf
+# Takes the free spare of a master matching PATTERN nearest to NEAR. ACCEPT,
+# if given, is a command that returns why a candidate cannot serve, or
+# nothing if it can.
+proc eco_take {pattern near purpose {accept {}}} {
+    set candidates {}
     foreach inst $::eco_spares {
         if {$inst in $::eco_used || ![regexp $pattern [[$inst getMaster] getName]]} {
             continue
         }
-        set distance [eco_distance [eco_centre $inst] $near]
-        if {$distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+        lappend candidates [list $inst [eco_distance [eco_centre $inst] $near]]
+    }
+    set refused {}
+    foreach candidate [lsort -real -index 1 $candidates] {
+        lassign $candidate inst distance
+        if {$accept ne {}} {
+            set reason [{*}$accept $inst]
+            if {$reason ne {}} {
+                lappend refused "[$inst getName] ($reason)"
+                continue
+            }
         }
+        lappend ::eco_used $inst
+        lappend ::eco_log [format "%-16s %-24s %-32s %7.1f um from (%.1f, %.1f)" $purpose \
+            [[$inst getMaster] getName] [$inst getName] [eco_um $distance] \
+            [eco_um [lindex $near 0]] [eco_um [lindex $near 1]]]
+        return $inst
     }
-    if {$best eq {}} {
-        error "eco: no free spare matching $pattern for $purpose"
-    }
-    lappend ::eco_used $best
-    lappend ::eco_log [format "%-16s %-24s %-32s %7.1f um from (%.1f, %.1f)" $purpose \
-        [[$best getMaster] getName] [$best getName] [eco_um $best_distance] \
-        [eco_um [lindex $near 0]] [eco_um [lindex $near 1]]]
-    return $best
+    error "eco: no free spare matching $pattern for $purpose; refused: [join $refused {, }]"
 }
 
 # ----------------------------------------------------------------------------
@@ -326,14 +333,13 @@ proc eco_fanin {net} {
     return $gates
 }
 
-# Registers (by RTL name) and ports that NET depends on
-proc eco_support {net {memo_name ::eco_support_memo}} {
-    upvar #0 $memo_name memo
+# Registers (by RTL name) and ports that NET depends on, kept per net
+proc eco_support {net} {
     set key [$net getName]
-    if {[info exists memo($key)]} {
-        return $memo($key)
+    if {[info exists ::eco_support_memo($key)]} {
+        return $::eco_support_memo($key)
     }
-    set memo($key) {}
+    set ::eco_support_memo($key) {}
     set driver [eco_driver $net]
     if {$driver eq {}} {
         set result [list "port:$key"]
@@ -348,18 +354,17 @@ proc eco_support {net {memo_name ::eco_support_memo}} {
             set result {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-                    lappend result {*}[eco_support [$iterm getNet] $memo_name]
+                    lappend result {*}[eco_support [$iterm getNet]]
                 }
             }
             set result [lsort -unique $result]
         }
     }
-    set memo($key) $result
+    set ::eco_support_memo($key) $result
     return $result
 }
 
-# Evaluates NET for one assignment of its support (a dict from register
-# name to 0 or 1), from the Liberty functions of the gates in between.
+# Liberty function of a cell output, as a lambda over its pins' values
 proc eco_function {master pin} {
     set key $master/$pin
     if {![info exists ::eco_functions($key)]} {
@@ -378,6 +383,8 @@ proc eco_function {master pin} {
     return $::eco_functions($key)
 }
 
+# Evaluates NET for one assignment of its support (a dict from register
+# name to 0 or 1), from the Liberty functions of the gates in between.
 proc eco_evaluate {net values} {
     set driver [eco_driver $net]
     if {$driver eq {}} {

@@ -23,11 +23,8 @@ set ready_guards {u_dispatcher.discard u_retire_unit.rollback_q}
 
 # Only gates whose every load lies in ready's cone may lose a load, so the
 # other users of the free count keep their values.
-set cone [eco_fanin $ready_input]
-set own  [dict create]
-dict for {name inst} $cone {
-    dict set own $name $inst
-}
+set cone    [eco_fanin $ready_input]
+set own     $cone
 set changed 1
 while {$changed} {
     set changed 0

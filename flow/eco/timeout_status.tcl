@@ -40,19 +40,33 @@ proc timeout_clock_root {net} {
     return {}
 }
 
-set status_flop [eco_take {^SDFH} $cause_near "status flop"]
-set root [timeout_clock_root [[eco_pin $status_flop CLK] getNet]]
-if {$root ne "clk"} {
-    error "timeout_status: spare flop [$status_flop getName] is not on a clk leaf ($root)"
+proc timeout_flop_refusal {inst} {
+    set root [timeout_clock_root [[eco_pin $inst CLK] getNet]]
+    if {$root ne "clk"} {
+        return "not on a clk leaf: $root"
+    }
+    set scan_in [[eco_pin $inst SI] getNet]
+    if {$scan_in eq "NULL" || [eco_driver $scan_in] eq {}} {
+        return "scan input open"
+    }
+    set output [[eco_pin $inst QN] getNet]
+    if {$output eq "NULL"} {
+        return "no output net"
+    }
+    set chained [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "SI"} {
+            incr chained
+        }
+    }
+    if {!$chained} {
+        return "output drives no scan input"
+    }
+    return {}
 }
-set scan_in [[eco_pin $status_flop SI] getNet]
-if {$scan_in eq "NULL" || [eco_driver $scan_in] eq {}} {
-    error "timeout_status: spare flop [$status_flop getName] is in no scan chain"
-}
-set status_q [[eco_pin $status_flop QN] getNet]
-if {$status_q eq "NULL"} {
-    error "timeout_status: spare flop [$status_flop getName] has no QN net"
-}
+
+set status_flop [eco_take {^SDFHx1_} $cause_near "status flop" timeout_flop_refusal]
+set status_q    [[eco_pin $status_flop QN] getNet]
 
 # ----------------------------------------------------------------------------
 # Next state
