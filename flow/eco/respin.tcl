@@ -59,6 +59,17 @@ proc respin_summary {file names} {
 # Edits
 # ----------------------------------------------------------------------------
 
+# Every cell's master and place, to show afterwards that none was added,
+# moved, swapped or removed
+proc respin_cells {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getId] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    return $cells
+}
+set cells_before [respin_cells]
+
 set_routing_layers -signal M2-M7
 source $project/flow/common/grt_layers.tcl
 global_route -start_incremental -allow_congestion
@@ -105,6 +116,14 @@ set handle [open $drc_report]
 set violations [regexp -all -line {^violation type:} [read $handle]]
 close $handle
 puts "respin: $violations router violations"
+
+check_antennas -report_file $out/antenna.rpt
+
+set cells_after [respin_cells]
+if {$cells_after ne $cells_before} {
+    error "respin: cells were added, moved, swapped or removed"
+}
+puts "respin: [dict size $cells_after] cells, each with its master and place of revision A"
 
 write_db      $out/6_final.odb
 write_def     $out/checker_array_final.def
