@@ -48,7 +48,15 @@ The new compares take 12 spare gates: 6 NAND2, 2 NOR2, 2 AOI21, 1 OAI21
 and 1 inverter (bit 3 of the free count has no true copy). All 12 came
 from the three ``ready`` clusters, 1.5 to 2.7 um from the cut pin. The
 compares sit beside the free count, about 240 um from the ready flop at
-the west pins, which the new gates do not reach.
+the west pins, which the new gates do not reach. The two gates that drove
+the old compares stay in place and now drive nothing.
+
+Run again on revision B's own database, the script reads the new nets as
+"fewer than 10" and "fewer than 11" from the Liberty functions and stops,
+because it finds no compare at 2. The status script stops there too, on
+its own net names. A first version of the reader varied only the bits in a
+net's support, and read "fewer than 10" as "fewer than 9" on a net that
+ignores bit 0. It now varies every bit of the count.
 
 3. Timeout status bit
 =====================
@@ -65,7 +73,8 @@ trial decoded it in four levels and missed setup by 9.5 ps. The spare flop's
 clock arrives about 60 ps before the cause flops' launch clock, and the
 cause arrives late through the checker multiplexer. The decode now takes
 the complement at the input of the inverter that drives two of the D pins
-and selects with an AOI22, three levels in all, which gave +33.6 ps.
+and selects with an AOI22, three levels in all, which gave +33.6 ps. The
+flop's output net is renamed ``eco_status_last_timeout_n``.
 
 The read path ORs ``lite_arready & read_select[5] & last_timeout`` into the
 D pin of ``u_lite_regs.lite_rdata[8]``. That flop loads ``read_value`` only
@@ -96,7 +105,12 @@ started from 29 violations and ended with 0 after its second iteration, in
 5 s. No M1 wire was drawn (0 um on M1, as in revision A). The router also
 moved 15 neighbouring nets on M2 to M7 to make way, and two of them got V1
 vias at other places on their pins. The XOR (section 6) shows that none of
-this changed M1.
+this changed M1. The antenna check found no violation, as in revision A.
+
+After the route the script compares every cell's master, place and
+orientation with those it read, and stops on any difference. All 410,814
+cells matched. A scratch run that moved one spare inverter by 0.054 um
+stopped there with an error.
 
 5. Timing
 =========
@@ -109,16 +123,18 @@ given in the following table, in ps.
 ============================== ======= ======= ======= ======= ======= =======
 Endpoint (D pin)               Setup A Hold SS Hold FF Setup B Hold SS Hold FF
 ============================== ======= ======= ======= ======= ======= =======
-``u_dispatcher.log_ready``     +18.2   +291.6  +176.8  +18.1   +291.6  +176.8
+``u_dispatcher.log_ready``     +18.2   +291.6  +176.8  +18.2   +291.6  +176.8
 ``u_retire_unit.last_timeout`` --      --      --      +33.6   +114.1  +50.1
 ``u_lite_regs.lite_rdata[8]``  +214.6  +140.4  +70.8   +95.1   +215.6  +105.9
 Whole design                   +5.2    -32.3   -32.6   +5.2    -32.2   -32.5
 ============================== ======= ======= ======= ======= ======= =======
 
 The worst setup path to ``log_ready`` does not pass the new compares,
-whose paths have +113.9 ps. Every path through a net that the ECO made
-meets setup at SS by at least +33.6 ps and hold at FF by at least +50.1 ps
-(``timing_new_nets.rpt``). The hold miss of the whole design is revision
+whose paths have +113.9 ps. Every functional path through a net that the
+ECO made meets setup at SS by at least +33.6 ps and hold at FF by at least
++50.1 ps (``timing_new_nets.rpt``). The scan link from the new flop to the
+next flop of its chain, which revision A had already, holds by +23.1 ps
+at FF. The hold miss of the whole design is revision
 A's own and lies on no touched path. Slew, capacitance and the sign-off corners and modes were not
 checked in this trial.
 
