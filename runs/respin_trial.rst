@@ -17,7 +17,8 @@ at SS with extracted wires) are within 0.1 ps of run 40's. The RTL change is
 the routed database, sources ``ready_threshold.tcl`` and
 ``timeout_status.tcl`` and routes the touched nets again. It ran in the
 layout tool on 3 threads through ``make eco-trial`` (``eco/eco.mk``), with
-the flow's router seed. Two runs gave the same DEF and netlist to the byte.
+the flow's router seed. Runs on 3 and on 2 threads gave the same DEF to
+the byte.
 The GDS was merged by ``make eco-gds`` with the flow's merge script, and
 the layers below V1 were compared by ``scripts/xor_below_v1.py``.
 
@@ -63,7 +64,8 @@ ignores bit 0. It now varies every bit of the count.
 
 The spare flop nearest the held cause (``spare_held_cause0_sdfhx1_0``,
 0.7 um away) was checked to hang on a ``clk`` leaf with no clock gate in
-between and to have a driven scan input, and was renamed
+between, to have a driven scan input and to drive the next scan input,
+and was renamed
 ``u_retire_unit.last_timeout$_SDFFE_PP0P_``. The suffix is taken from the
 ``last_cause`` flops, which have the same reset and enable.
 
@@ -134,9 +136,9 @@ whose paths have +113.9 ps. Every functional path through a net that the
 ECO made meets setup at SS by at least +33.6 ps and hold at FF by at least
 +50.1 ps (``timing_new_nets.rpt``). The scan link from the new flop to the
 next flop of its chain, which revision A had already, holds by +23.1 ps
-at FF. The hold miss of the whole design is revision
-A's own and lies on no touched path. Slew, capacitance and the sign-off corners and modes were not
-checked in this trial.
+at FF. The hold miss of the whole design is revision A's own and lies on
+no touched path. Slew, capacitance and the sign-off corners and modes were
+not checked in this trial.
 
 6. XOR below V1
 ===============
@@ -178,7 +180,7 @@ of revision A as hints. The result is given in the following table.
 ======================================== ======== ========
 Netlist against the patched RTL          Exit     Time (s)
 ======================================== ======== ========
-revision B (both changes)                0        9
+revision B (both changes)                0        7
 revision A                               1        43
 ready threshold change alone             1        41
 timeout status change alone              1        51
@@ -188,6 +190,7 @@ The proof holds for every power-up state with ``scan_en`` at 0, with the
 partitions compared at their pins. Scan shift, clock-domain crossings and
 glitches are not covered. The partial databases fail at ``lite_rdata[8]``
 and at ``log_ready`` respectively, so each change is seen by the check.
+They were made before the status flop's output net was renamed.
 
 8. What the base must change
 ============================
