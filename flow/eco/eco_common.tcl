@@ -214,34 +214,56 @@ foreach inst [$::eco_block getInsts] {
 }
 puts "eco: [llength $::eco_spares] spare cells found"
 
-# Takes the free spare of a master matching PATTERN nearest to NEAR. ACCEPT,
+# The free spare of a master matching PATTERN nearest to NEAR, within
+# REACH, as a list of the instance and its distance, or {} if none. ACCEPT,
 # if given, is a command that returns why a candidate cannot serve, or
-# nothing if it can.
-proc eco_take {pattern near purpose {accept {}}} {
+# nothing if it can. The reasons for the candidates passed over are added
+# to the list that REFUSED names.
+proc eco_nearest {pattern near reach accept refused} {
+    upvar 1 $refused reasons
     set candidates {}
     foreach inst $::eco_spares {
         if {$inst in $::eco_used || ![regexp $pattern [[$inst getMaster] getName]]} {
             continue
         }
-        lappend candidates [list $inst [eco_distance [eco_centre $inst] $near]]
+        set distance [eco_distance [eco_centre $inst] $near]
+        if {$distance <= $reach} {
+            lappend candidates [list $inst $distance]
+        }
     }
-    set refused {}
     foreach candidate [lsort -real -index 1 $candidates] {
-        lassign $candidate inst distance
+        set inst [lindex $candidate 0]
         if {$accept ne {}} {
             set reason [{*}$accept $inst]
             if {$reason ne {}} {
-                lappend refused "[$inst getName] ($reason)"
+                lappend reasons "[$inst getName] ($reason)"
                 continue
             }
         }
-        lappend ::eco_used $inst
-        lappend ::eco_log [format "%-16s %-24s %-32s %7.1f um from (%.1f, %.1f)" $purpose \
-            [[$inst getMaster] getName] [$inst getName] [eco_um $distance] \
-            [eco_um [lindex $near 0]] [eco_um [lindex $near 1]]]
-        return $inst
+        return $candidate
     }
-    error "eco: no free spare matching $pattern for $purpose; refused: [join $refused {, }]"
+    return {}
+}
+
+proc eco_claim {candidate near purpose {form {}}} {
+    lassign $candidate inst distance
+    lappend ::eco_used $inst
+    set master [[$inst getMaster] getName]
+    if {$form ne {}} {
+        append master " as $form"
+    }
+    lappend ::eco_log [format "%-16s %-30s %-32s %7.1f um from (%.1f, %.1f)" $purpose \
+        $master [$inst getName] [eco_um $distance] [eco_um [lindex $near 0]] [eco_um [lindex $near 1]]]
+    return $inst
+}
+
+proc eco_take {pattern near purpose {accept {}}} {
+    set refused {}
+    set candidate [eco_nearest $pattern $near Inf $accept refused]
+    if {$candidate eq {}} {
+        error "eco: no free spare matching $pattern for $purpose, refused: [join $refused {, }]"
+    }
+    eco_claim $candidate $near $purpose
 }
 
 # ----------------------------------------------------------------------------
@@ -295,9 +317,56 @@ proc eco_gate {inst pins name} {
     return $out
 }
 
-# Takes the spare of PATTERN nearest to NEAR and wires it.
+# A gate may stand in for a simpler one when its other inputs are tied to
+# the value that takes them out of the function, as the spare plan ties
+# them: an AOI21 with B low is a NAND2, an OAI21 with B high a NOR2, a
+# NAND2 with B high an inverter. Each form lists the master, the pins that
+# take the simpler gate's inputs and the ties that the others must have.
+set ::eco_forms {
+    ^NAND2x {{^AOI21x {A A1 B A2} {B 0}} {^AOI22x {A A1 B A2} {B1 0 B2 0}}}
+    ^NOR2x  {{^OAI21x {A A1 B A2} {B 1}} {^OAI22x {A A1 B A2} {B1 1 B2 1}}}
+    ^INVx   {{^NAND2x {A A} {B 1}} {^NOR2x {A A} {B 0}}}
+}
+
+# Spares of the gate's own kind are taken first within the reach of a
+# respin site cluster, then stand-ins there, then the nearest of either.
+set ::eco_reach [expr {25.0 * $::eco_dbu}]
+
+proc eco_tied {ties inst} {
+    foreach {pin value} $ties {
+        set net [[eco_pin $inst $pin] getNet]
+        set driver [expr {$net eq "NULL" ? {} : [eco_driver $net]}]
+        set want [expr {$value ? "TIEHI" : "TIELO"}]
+        if {$driver eq {} || ![string match $want* [[[$driver getInst] getMaster] getName]]} {
+            return "$pin is not tied [expr {$value ? "high" : "low"}]"
+        }
+    }
+    return {}
+}
+
+# Takes the spare for a gate of PATTERN nearest to NEAR and wires it.
 proc eco_spare_gate {pattern near pins name purpose} {
-    eco_gate [eco_take $pattern $near $purpose] $pins $name
+    set forms [list [list $pattern {} {}]]
+    if {[dict exists $::eco_forms $pattern]} {
+        lappend forms {*}[dict get $::eco_forms $pattern]
+    }
+    set refused {}
+    foreach reach [list $::eco_reach Inf] {
+        foreach form $forms {
+            lassign $form form_pattern map ties
+            set candidate [eco_nearest $form_pattern $near $reach [list eco_tied $ties] refused]
+            if {$candidate eq {}} {
+                continue
+            }
+            set inst [eco_claim $candidate $near $purpose [expr {$map eq {} ? {} : [string trim $pattern ^x]}]]
+            set wired {}
+            foreach {pin net} $pins {
+                lappend wired [expr {$map eq {} ? $pin : [dict get $map $pin]}] $net
+            }
+            return [eco_gate $inst $wired $name]
+        }
+    }
+    error "eco: no free spare for a $pattern gate ($purpose), refused: [join $refused {, }]"
 }
 
 # ----------------------------------------------------------------------------
