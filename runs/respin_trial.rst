@@ -202,10 +202,17 @@ The ``ready`` and ``held_cause`` sites served as planned. The three
 ``ready`` clusters gave 12 of their 39 gates, all 6 of their NAND2 among
 them, and the three ``held_cause`` clusters 7 of their 39 gates and 1 of
 their 3 flops. The ``ready`` site has no NAND2 left, so a netlist that
-maps the compares differently may need gates from farther away. The script
-takes each gate by its kind and does not yet use an AOI21 or OAI21 with a
-tied input in place of a NAND2 or NOR2. Nothing else in the base plan or
-the revision A RTL needs to change.
+maps the compares differently may need gates from farther away. Nothing
+else in the base plan or the revision A RTL needs to change.
+
+Where no spare of a gate's own kind is left within 25 um, the script takes
+a stand-in whose other inputs the spare plan ties out of the function: an
+AOI21 or AOI22 for a NAND2, an OAI21 or OAI22 for a NOR2, a NAND2 or NOR2
+for an inverter. A scratch run that barred every NAND2 spare built both
+changes from stand-ins, and its netlist was proved equivalent to the
+patched RTL (exit 0 in 6 s). It needed gates up to 34.3 um away and missed
+setup at ``log_ready`` by 35.2 ps, which shows how little the ``ready``
+site has to spare.
 
 9. Not done
 ===========
