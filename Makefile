@@ -31,6 +31,7 @@ design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(
 flow_output  = $(call flow_results,$(1))/$(2)
 
 include tools/equiv/equiv.mk
+include eco/eco.mk
 
 .PHONY: all ci check model flat-timing signoff
 .PHONY: $(STAGES) views early
