@@ -10,6 +10,7 @@ ECO_GDS_A    ?= $(ECO_BASE)/6_final.gds
 ECO_PART_GDS ?= $(foreach level,$(PARTITIONS),$(PROJECT_DIR)/build/$(level)/results/asap7/$(level)/base/6_final.gds)
 ECO_OUT      := $(PROJECT_DIR)/$(ECO_DIR)/checker_array
 ECO_CHANGES  ?=
+ECO_TOP_LAYER := $(shell sed -n "s/^export MAX_ROUTING_LAYER *= *//p" flow/checker_array/config.mk)
 ECO_PYTHON   ?= $(or $(PYTHON_EXE),$(PYTHON))
 ECO_PDK      := $(FLOW_HOME)/platforms/asap7
 ECO_SEED     := $(shell sed -n "s/^export OR_SEED *= *//p" flow/common/settings.mk)
@@ -34,7 +35,7 @@ eco-rtl:
 # DEF, netlist, router report and timing of the touched paths.
 eco-trial:
 	mkdir -p build/checker_array $(ECO_OUT)
-	$(call layout_script,checker_array,flow/eco/respin.tcl,ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) ECO_VIEWS="$(ECO_VIEWS)" OR_SEED=$(ECO_SEED) ECO_CHANGES="$(ECO_CHANGES)")
+	$(call layout_script,checker_array,flow/eco/respin.tcl,ECO_BASE=$(ECO_BASE) ECO_OUT=$(ECO_OUT) MAX_ROUTING_LAYER=$(ECO_TOP_LAYER) ECO_VIEWS="$(ECO_VIEWS)" OR_SEED=$(ECO_SEED) ECO_CHANGES="$(ECO_CHANGES)")
 
 # The merge takes the kit's cell GDS and the partitions' own GDS, with a
 # layer file made as the flow makes its own.
