@@ -89,9 +89,13 @@ Run 47 set the core's M5 straps every 4.32 um, as in the tile, which
 halved the overflow (7,247 to 3,395 tracks in the report's total). The
 tag macros then need straps of their own every 2.16 um, and a macro grid
 for them was tried, but its straps did not reach them (PDN-0259: the
-eight tag macros' supply pins cut off from the grid), so the change was
-not kept. The cache keeps the layout of run 39 (run 50 rebuilt it to the
-same figures), and its overflow stays listed.
+eight tag macros' supply pins cut off from the grid), so that change was
+not kept. Run 50 kept the straps every 2.16 um and took every second one
+out over the bands after the grid was built, with its vias and its pin
+shape, so that the macros keep their straps and the bands have them every
+4.32 um. The grid stayed whole (PSM-0040 on both nets), overflow fell to
+3,781 tracks and setup after the tree rose from +44.8 to +54.4 ps. This
+change was kept (run 52). The overflow left is still the junction's.
 
 Top floorplan
 =============
@@ -134,12 +138,12 @@ Run  Level           Change                                   WNS (ps) Hold     
 45   checker_tile    run 44, half density at the gap mouths   +19.1    +6.4     19
 46   checker_tile    run 44, column crossings closed          +16.8    +6.4     10
 47   shared_icache   M5 straps every 4.32 um                  +36.4    +6.9     3,395
+50   shared_icache   every second M5 strap over the bands out +54.4    +6.6     3,781
 48   checker_array   cache column, tile views of run 46       -212.9   +9.3     1,482
 49   checker_array   run 48, scan ports moved, M6/M7 reserve  +0.2     +6.6     18
 ==== =============== ======================================== ======== ======== ========
 
-Not done: the cache's overflow had one attempt (run 47), which was not
-kept; a wider band needs a wider cache, whose area goal leaves 1.3 um,
+Not done: beyond the straps (runs 47 and 50), a wider band needs a wider cache, whose area goal leaves 1.3 um,
 and a way multiplexer that keeps the two halves apart is a change of the
 frozen netlist. The tile's and the top's residual overflow was not
 chased further, so every level keeps ``-allow_congestion`` in its global

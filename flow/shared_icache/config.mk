@@ -34,6 +34,13 @@ export PDN_TCL             = $(FLOW_DIR)/common/partition_pdn.tcl
 # once and its current came through 14 vias: 0.83% of drop against 0.5%.
 # Straps every 2.16 um cross it twice.
 export PDN_M5_PITCH        = 2.16
+
+# Over the bands every second strap is taken out after the grid is built,
+# which leaves the rows with straps every 4.32 um, as in the tile. The bands'
+# nets run along them, and at 2.16 um the straps held back the vertical
+# tracks where the two data macros of each column meet.
+export PDN_ROW_M5_PITCH    = 4.32
+export POST_PDN_TCL        = $(FLOW_DIR)/common/pdn_row_straps.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M5
 
