@@ -69,6 +69,17 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 40   checker_array   11,022     gds      +5.3      --       -32.3     1,983    0      --          tie_cells
 41   checker_tile    77,150     synth    --        --       --        --       --     --          rtl_vectors
 42   checker_array   10,901     synth    --        --       --        --       --     --          rtl_vectors
+43   checker_tile    77,150     grt      +17.6     0.0      +6.1      1,353    --     --          closure_layouts
+44   checker_tile    77,150     grt      +31.9     0.0      +6.0      9        --     --          closure_layouts
+45   checker_tile    77,150     grt      +19.1     0.0      +6.4      19       --     --          closure_layouts
+46   checker_tile    77,150     grt      +16.8     0.0      +6.4      10       --     --          closure_layouts
+47   shared_icache   5,478      grt      +36.4     0.0      +6.9      3,395    --     --          closure_layouts
+48   checker_array   10,901     grt      -212.9    -4,111.6 +9.3      1,482    --     --          closure_layouts
+49   checker_array   10,901     grt      +0.2      0.0      +6.6      18       --     --          closure_layouts
+50   shared_icache   5,478      grt      +54.4     0.0      +6.6      3,781    --     --          closure_layouts
+51   checker_tile    77,150     gds      +7.9      0.0      +8.5      28       0      --          signoff_runs
+52   shared_icache   5,478      gds      +73.3     0.0      +6.2      3,781    0      --          signoff_runs
+53   checker_array   10,901     gds      -0.8      --       +9.8      17       0      --          signoff_runs
 ==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -137,3 +148,13 @@ scripts in an empty build folder on a new machine (``make gds views``, 16
 minutes for the three levels), and their third whole sign-off runs gave the
 same setup, hold and power figures to the last digit (record
 ``signoff_runs``, third runs).
+
+Runs 43 to 50 changed the tile's outline, searched for the causes of the
+overflow at every level and redrew the top with the cache in a column
+east of the tile rows (record ``closure_layouts``). Run 51 is the
+narrowed tile with its vectors declared from bit 0 (record
+``rtl_vectors``), run 52 the cache with every second M5 strap over its
+bands taken out, and run 53 the redrawn top on those two. Runs 51 to 53
+are the layouts of the fourth whole sign-off runs (record
+``signoff_runs``). From run 43 on, overflow is the global router's
+congestion report total over the adjusted capacity.
