@@ -220,3 +220,180 @@ site has to spare.
 Revision B has no sign-off configuration yet, so the sign-off command was
 not run on it. The reference model still holds a ready threshold of 2, and
 the testbench was not run on the patched RTL.
+
+10. Second trial on the new top
+===============================
+
+The trial was run again on the top's routed database from the new
+floorplan and the new synthesis (190,136 cells), with the partitions'
+views and GDS of the same build. Before the ECO, the script's timing gives
+-6.1 ps setup at SS and +27.7 ps and +9.8 ps hold at SS and FF for the
+whole design.
+
+10.1 Failure
+------------
+
+The ready script stopped before it changed anything:
+
+.. code-block:: text
+
+   ready_threshold: 73 gates in the cone of ready, 14 of them only in it
+   Error: respin.tcl, 88 ready_threshold: compare _11717_ lacks guard u_dispatcher.discard
+
+10.2 Cause
+----------
+
+The script took the last nets of ready's own gates that depend on the free
+count and the guards alone, and required each to be "fewer than T free and
+no guard set". The new synthesis builds ready's next state in another way,
+as the following table shows.
+
+============ ============ ======================================================
+Net          Cell         Function
+============ ============ ======================================================
+``_11717_``  OA211x2      free count < 3, without guards
+``_11718_``  AND5x1       free count < 2, no rollback or discard, and no
+                          body record written (bits 2 to 9 clear from two
+                          AND4 gates, and bit 1 clear from its flop)
+``_11719_``  AO21x1       ``_11717_`` and the body-record write term, or
+                          ``_11718_``
+============ ============ ======================================================
+
+The guards of "fewer than 3" enter only through the body-record write
+term, which already excludes rollback and discard. "Fewer than 2" has no
+net of its own, because its three count inputs (``_09183_``, ``_09184_``
+and free count bit 1) meet the record decode and the guards (``_08983_``)
+in one AND5. Both AND4 gates also drive logic outside ready's cone, so they
+cannot be cut. The script saw ``_11717_`` as the only compare, found no
+guard in it and stopped.
+
+10.3 Fix
+--------
+
+``ready_threshold.tcl`` now cuts at gate pins. It finds the gates of
+ready's cone where a net that depends on the free count and the guards
+alone enters logic that depends on anything else, and stops if such a gate
+also drives logic outside ready's cone. Each of these gates is evaluated
+from the Liberty functions over every value of the 10-bit count, of the
+guards that its compare nets read and of its other input nets, which are
+taken as free. For each value of the guards and the other inputs the
+output must be constant or a threshold of the count at 2 or 3, and both
+limits must be found in the cone. A pin whose net alone is such a compare
+takes the compare moved by 8. The other compare pins of the gate are
+joined on one new compare, chosen among "fewer than 10" and "fewer than
+11", with or without the guards and in either polarity. The choice is
+accepted only if the rewired gate gives the moved function for every
+pattern, and the script stops if none does.
+
+On the new top the script made the cuts given in the following table.
+
+================ ============= =========================== =====================
+Gate             Pins          Old nets                    New net
+================ ============= =========================== =====================
+``_18715_``      ``A1``        ``_11717_``                 ``eco_ready_below11``
+``_18714_``      ``C D E``     ``_09183_ _09184_ _03789_`` ``eco_ready_below10``
+================ ============= =========================== =====================
+
+The new compares are built without guards, because the cut gates keep
+theirs. The free count's bit 1 flop and the two AND4 gates keep their
+other loads.
+
+The script was also run on the previous top's database, on which the
+first trial ran. It made the first trial's cuts (``remap14002/A2`` and
+``remap14002/B``) with the guarded compares, from 12 spares of the same
+kinds. The timing of its touched paths
+matched section 5 to the tenth of a picosecond.
+
+Two bad inputs were given to the script. On revision B's own database it
+reads the new compare as a threshold of 11 and stops. On a scratch copy of
+the new top, in which one spare's input was moved onto ``_11718_``, the
+AND5 drives logic outside ready's cone and the script stops there. The two
+messages were:
+
+.. code-block:: text
+
+   ready_threshold: _18715_ (AO21x1_ASAP7_75t_L) compares the free count with 11, wanted one of 2 3
+   ready_threshold: the free count enters _18714_, which also drives logic outside ready's cone, so no safe cut exists
+
+10.4 Results
+------------
+
+The ready change took 11 spare gates from the three ``ready`` clusters,
+2.0 to 3.9 um from the cut pins, which lie about (48.3, 201.9) um. The
+spares used are given in the following table.
+
+========== ============================================= =================== =============
+Part       Spares                                        Cluster             Distance (um)
+========== ============================================= =================== =============
+Ready      5 NAND2, 2 NOR2, 2 AOI21, 1 OAI21, 1 inverter ``ready``           2.0 to 3.9
+Flop       1 SDFHx1                                      ``held_cause2``     2.1
+Next state 2 NOR2, 2 NAND2, 1 AOI22, 4 inverters         ``held_cause0``     0.5 to 1.1
+                                                         and ``held_cause2``
+Read bit 8 1 NOR2, 1 AOI21, 1 inverter                   ``read_mux0``       0.4 to 1.1
+========== ============================================= =================== =============
+
+The NOR2 for "bits 8 and 9 clear" has both inputs on one net, which makes
+it the inverter that the unguarded compare needs. The ``read_mux`` cluster
+now lies beside ``lite_rdata[8]`` and served the read path.
+
+64 nets lost their wires and were routed again. The detailed router
+started from 2 metal spacing violations on M2 and ended with 0 after its
+second iteration. No M1 wire was drawn, the antenna check found no
+violation, and all 190,136 cells kept their master and place. A second
+run on 3 threads gave the same DEF to the byte.
+
+The slack of the touched paths is given in the following table, in ps.
+
+============================== ======= ======= ======= ======= ======= =======
+Endpoint (D pin)               Setup A Hold SS Hold FF Setup B Hold SS Hold FF
+============================== ======= ======= ======= ======= ======= =======
+``u_dispatcher.log_ready``     +155.5  +117.7  +54.4   +155.5  +117.7  +54.4
+``u_retire_unit.last_timeout`` --      --      --      -92.6   +28.6   +7.2
+``u_lite_regs.lite_rdata[8]``  +379.3  +158.2  +69.5   +338.8  +117.7  +51.3
+Whole design                   -6.1    +27.7   +9.8    -92.6   +27.7   +7.2
+============================== ======= ======= ======= ======= ======= =======
+
+Every path through a new net of the ready change meets setup at SS by at
+least +212.1 ps and hold at FF by at least +133.3 ps. The status flop
+misses setup by 92.6 ps (section 10.5).
+
+The XOR below V1 against the base GDS found no difference on any of the
+19 layers. The 145 boxes on M1 that hold changed V1 via instances gave an
+empty flattened XOR.
+
+The equivalence with the patched RTL was run as in section 7, with the new
+synthesis stage files as hints. The results are given in the following
+table.
+
+======================================== ======== ======== ==================
+Netlist against the patched RTL          Exit     Time (s) First difference
+======================================== ======== ======== ==================
+revision B (both changes)                0        6        --
+revision A                               1        60       ``lite_rdata[8]``
+ready threshold change alone             1        100      ``lite_rdata[8]``
+timeout status change alone              1        59       ``log_ready``
+======================================== ======== ======== ==================
+
+10.5 Open
+---------
+
+The status flop misses setup at SS by 92.6 ps. Its path runs from
+``rollback_q`` through the checker multiplexer to the net that drives the
+``last_cause[2]`` D pin, which has only +15.4 ps of its own (+15.4 to
++57.7 ps over the four cause bits). In the new netlist no inverter drives
+the cause D pins, so the decode takes three spare inverters and adds four
+levels (117.5 ps) after that net. The spare flop's clock arrives with the
+cause flops' clock (522.2 ps, against 522.1 to 522.4 ps), so no other
+spare flop would do better. A decode from the cause D pins cannot meet
+setup here. It would have to be taken before the last multiplexer stage,
+or the base would have to leave about 120 ps of setup margin at the
+``last_cause`` D pins. ``timeout_status.tcl``
+was not changed in this trial.
+
+The ``ready`` site has 1 of its 6 NAND2 left after this trial. The guarded
+compares of the first trial took all 6, so a netlist that needs both forms
+would take stand-ins from the other clusters.
+
+The equivalence and the XOR were not run on the previous top's database
+with the new script. The sign-off command and the testbench were not run
+on revision B, as in section 9.
