@@ -356,6 +356,7 @@ def case_younger(builder):
 
 def case_last_free(builder):
     programs = P.load_all(builder)
+    programs["fall"] = builder.load(fall_through())
     builder.lite_write(REG_ENABLE, 0x0003)
     builder.lite_read(REG_ENABLE, 0x0003)
     builder.set_state(programs["mixed"]["mixed_start"], builder.random_regs())
@@ -405,6 +406,46 @@ SLOW_FILL = 1100
 
 JUMP_SEGMENT = 160
 
+# Changed jump targets
+RETARGET_STEP = 3
+
+# Seven jumps end on different PCs along the changed targets and along the
+# held ones. A segment that went round the line could end on the same PC.
+RETARGET_SEGMENT = 7
+
+# Branch that stops being taken
+FALL_BASE = 0x0E00
+FALL_TAKEN = 8
+FALL_TEACH = 12
+FALL_FORGET = 9
+FALL_MEASURE = 60
+
+# The tail of a 400-record body is written from position 409, which has bits
+# 8 and 7 set. A write pointer bit is only lost where the pointer holds, at a
+# gap or at the tail, so a longer body can pass over bit 7 unseen.
+LONG_LOG_SEGMENT = 1600
+
+
+def retargeted_jumps():
+    lines = []
+    for index in range(16):
+        target = P.JUMPS_BASE + 4 * ((index + RETARGET_STEP) % 16)
+        lines.append("    .org  0x%x" % (P.JUMPS_BASE + 4 * index))
+        lines.append("    jal   zero, 0x%x" % target)
+    return P.assemble("\n".join(lines), 0)
+
+
+def fall_through():
+    return P.assemble("""
+fall_start:
+    li    s1, {taken}
+fall_loop:
+    addi  s1, s1, -1
+    bge   s1, zero, fall_next
+fall_next:
+    jal   zero, fall_loop
+""".format(taken=FALL_TAKEN), FALL_BASE)
+
 
 def fail_and_repeat(builder, count, note, fault=None, after_rollback=None):
     """Close the filling segment with a fault, send a younger segment, and
@@ -429,6 +470,8 @@ def every_checker(builder, programs):
     operands_start = programs["operands"]["operands_start"]
     mixed_start = programs["mixed"]["mixed_start"]
     jumps_start = programs["jumps"]["jumps_start"]
+    stream_start = programs["stream"]["stream_start"]
+    fall_start = programs["fall"]["fall_start"]
     chain_start = programs["chain"]["chain_start"]
     first_visits, second_visits = P.way_visits()
     first_lines = len(set(first_visits))
@@ -503,6 +546,44 @@ def every_checker(builder, programs):
         builder.perf_check(JUMP_SEGMENT, full_rate=True)
         end_phase(builder, "ends the jumps")
 
+        # Changed jump targets on both warm checkers
+        builder.write_code(retargeted_jumps())
+        builder.lite_write(REG_INVALIDATE, 1)
+        builder.set_state(jumps_start, builder.random_regs())
+        builder.checkpoint()
+        builder.segment(RETARGET_SEGMENT, tail={"note": "changed targets on checker %d" % low})
+        builder.segment(RETARGET_SEGMENT, tail={"note": "changed targets on checker %d" % (low + 1)})
+        builder.wait_retire()
+        builder.write_code(P.jumps())
+        builder.lite_write(REG_INVALIDATE, 1)
+        end_phase(builder, "ends the changed targets")
+
+        # Branch taken, then falling through, then measured
+        builder.set_state(fall_start, builder.random_regs())
+        builder.checkpoint()
+        builder.segment(FALL_TEACH + 1)
+        builder.segment(FALL_TEACH)
+        builder.wait_retire()
+        builder.segment(FALL_FORGET)
+        builder.segment(FALL_FORGET)
+        builder.wait_retire()
+        builder.segment(FALL_MEASURE)
+        builder.segment(FALL_MEASURE)
+        builder.wait_retire()
+        builder.perf_check(FALL_MEASURE, full_rate=True)
+        builder.segment(FALL_MEASURE)
+        builder.wait_retire()
+        builder.perf_check(FALL_MEASURE, full_rate=True)
+        end_phase(builder, "ends the fall-throughs")
+
+        # Long logs on both checkers
+        builder.set_state(stream_start, builder.random_regs())
+        builder.checkpoint()
+        builder.segment(LONG_LOG_SEGMENT, tail={"note": "long log on checker %d" % low})
+        builder.segment(LONG_LOG_SEGMENT, tail={"note": "long log on checker %d" % (low + 1)})
+        builder.wait_retire()
+        end_phase(builder, "ends the long logs")
+
         # Fills from a slow L2 under the reset watchdog
         builder.wait(200)
         builder.lite_write(REG_INVALIDATE, 1)
@@ -558,6 +639,10 @@ def every_checker(builder, programs):
 
 HEADER_CODE_REGISTERS = (3, 7, 11, 15, 19, 23, 27, 31)
 
+# Waits from a tail to a reset in the checker's head load
+HEAD_LOAD_WAITS = (2, 10, 18, 26)
+HEAD_LOAD_RESET = 6
+
 
 def header_code_regs(builder):
     regs = builder.random_regs()
@@ -607,6 +692,26 @@ def case_core_reset(builder):
     builder.lite_write(REG_ENABLE, ENABLE_RESET)
     builder.set_state(loop, regs)
     builder.checkpoint()
+    builder.segment(40)
+    builder.segment(40)
+    builder.wait_retire()
+    builder.lite_read(REG_COMMITS, expect="commits")
+
+    # Short resets in the head load of checker 3
+    builder.core_reset(30)
+    builder.lite_write(REG_ENABLE, 0x0018)
+    for wait in HEAD_LOAD_WAITS:
+        builder.set_state(programs["slow"]["slow_start"], builder.random_regs())
+        builder.checkpoint()
+        builder.segment(40, tail={"note": "reset %d cycles after the tail" % wait})
+        builder.wait(wait)
+        builder.core_reset(HEAD_LOAD_RESET)
+        builder.axi_mark()
+        builder.wait(400)
+        builder.axi_count(0, 0)
+    builder.lite_write(REG_ENABLE, ENABLE_RESET)
+    builder.set_state(loop, regs)
+    builder.checkpoint(note="start header after the head load resets")
     builder.segment(40)
     builder.segment(40)
     builder.wait_retire()
