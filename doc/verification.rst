@@ -345,9 +345,9 @@ Run                     Checks                                                  
                         fills; a younger failure waits for the older commit;
                         both fail and the older cause is reported; a pass held
                         by an aborted checker must not commit its next segment
-``last_free``           40 segments with ``ENABLE`` = ``0x0003``, every header       4.3, 5.2, 5.3,
-                        taking the last free checker, and ``BUSY`` within the        6, 7.1, 8, 9.5;
-                        mask; after a tail PC failure, 20 divide-bound segments      R1
+``last_free``           40 segments with ``ENABLE`` = ``0x0003``, every header       4.2, 4.3, 5.1,
+                        taking the last free checker, and ``BUSY`` within the        5.2, 5.3, 6,
+                        mask; after a tail PC failure, 20 divide-bound segments      7.1, 8, 9.5; R1
                         with no body, sent 9 cycles apart, that fill every
                         checker; then every pair of checkers alone in turn
                         (below); a core reset with a fill outstanding
@@ -356,7 +356,9 @@ Run                     Checks                                                  
                         segment in flight dropped; a record offered in the first
                         cycle after the reset; a reset alone between AXI4-Lite
                         transfers, with core registers at reset values and
-                        ``ENABLE`` kept
+                        ``ENABLE`` kept; four resets of 6 cycles, 2, 10, 18 and
+                        26 cycles after a tail that starts checker 3, each
+                        followed by 400 cycles with no AXI4 burst
 ``lite_reset``          a lite reset while segments retire; an access in the         7.2; R5, R6
                         first lite cycle after it; ``ENABLE`` and ``WATCHDOG``
                         back to reset values; a second lite reset in mid-body;
@@ -410,8 +412,8 @@ Run                     Records Segments Commits  Rollbacks Causes
 ``mismatch``            2,651   77       25       20        1 to 11, 1, 1, 5, 12 (six)
 ``timeout``             1,763   11       6        3         13, 14, 14
 ``younger``             216     18       8        5         10, 11, 10, 11, 11
-``last_free``           6,107   359      212      98        11 (50), 7, 9, 13 (16 each)
-``core_reset``          316     8        6        1         11
+``last_free``           13,731  471      300      122       11 (74), 7, 9, 13 (16 each)
+``core_reset``          435     14       8        1         11
 ``lite_reset``          823     30       30       0
 ``lite_cause``          296     17       5        12        10 and 11, six each
 ``caches``              2,841   254      156      27        11 (27)
@@ -447,6 +449,14 @@ Rollback latency               a zero-instruction tail PC failure on each checke
 Branch target buffer           a loop of sixteen taken jumps in one line, one for every entry,
                                warmed on each checker and then measured over 160 instructions,
                                which must retire at one a cycle
+Changed jump targets           the same line written with every jump three words on and
+                               invalidated, then 7 instructions on each warm checker, which must
+                               commit; the jumps are then written back
+Falling branch                 a branch to the next word, taken 4 times on each checker, then
+                               falling through 3 times on each, then measured over 60
+                               instructions of falling through on each, at one a cycle
+Long logs                      a segment of 400 load records on each checker, whose tail is
+                               written from position 409
 Slow fills                     after an invalidate, one segment on each checker whose first
                                fetch waits 1,100 cycles for the L2 under the reset watchdog
 Ways                           four lines of bank 0 set 40 filled and two of them touched, two
@@ -748,9 +758,10 @@ with fewer than two checkers.
 -----------
 
 All twelve runs pass in Verilator (the sign-off simulator) and in the
-four-state simulator on the RTL. In Verilator they take about 4.8 s
-together, of which ``cache_ways`` takes 1.9 s (196,676 cycles),
-``last_free`` 1.2 s and ``caches`` 0.5 s.
+four-state simulator on the RTL. In the sign-off bench run recorded with
+the tile's mutant survivors they took about 1.9 s together in Verilator, of
+which ``cache_ways`` took 0.73 s (196,676 cycles), ``last_free`` 0.60 s
+(145,292 cycles) and ``caches`` 0.13 s.
 Each check of the testbench has been seen to fail, on a corrupted
 ``expected.hex``, on a design whose ``log_ready`` never rises, on one-line
 faults in copies of the RTL (retire segment off by one, ``log_ready``
@@ -804,6 +815,15 @@ Dropped responses                a copy of ``lite_regs`` whose port reset leaves
                                  one that leaves ``lite_rvalid`` alone (held read response)
 No transfer in reset             a copy of ``lite_regs`` whose write ready ignores the port reset
                                  (write accepted at lite edge 6 of the reset)
+Changed jump targets             a checker that redirects a predicted jump only when the buffer
+                                 missed, whatever its target (tail PC failure where a commit is
+                                 expected)
+Falling branch at full rate      a branch target buffer that a predicted branch falling through
+                                 never updates (120 cycles for 60 instructions)
+Long logs                        a log write pointer that loses bit 7 whenever it holds (underflow
+                                 where a commit is expected)
+No burst after a head-load       a checker whose phase and step ignore the core reset (1 burst
+reset                            where none is allowed)
 ================================ ===================================================================
 
 The three ``lite_regs`` copies were run in Verilator from the power-on
@@ -914,6 +934,66 @@ four-state simulator: no address was requested while the cache was in
 reset, none was sent while its ready was low, and no request waited in a
 bank.
 
+The tile's mutant check draws its own mutants from the tile's modules and
+runs the array's bench with every copy of the tile changed. Declaring every
+vector from bit 0 moved the draw. It then caught 27 of the 30 mutants over
+all modules (26 are needed) and 15 of the 20 in control logic (14 are
+needed), with one proved equivalent in each draw and one set aside in
+control logic. Five of the eight survivors change what the pins show, and
+two cases were extended for them. With those cases the check caught 28 of
+30 and 19 of 20. The survivors are given in the following table, where
+slice 0 to 3 is checker 4t to 4t+3 of tile t.
+
+=============================== ============================================================
+Mutant                          Verdict
+=============================== ============================================================
+13: slice 0 clock gate enable   cannot be caught (below)
+stuck at 1 (``active`` term)
+14: slice 1 clock gate test     cannot be caught (below)
+enable stuck at 1
+23, 104: predicted target not   caught by the changed jump targets of ``last_free``
+compared (slices 1 and 0)
+95: log write pointer bit 7     caught by the long logs of ``last_free``
+lost while it holds (slice 2)
+98: phase and step kept         caught by the resets in the head load of ``core_reset``
+through a core reset (slice 3)
+99: no buffer update for a      caught by the falling branch of ``last_free``
+predicted branch that falls
+through (slice 3)
+106: divider not cleared when   cannot be caught (below)
+the pipeline stops (slice 0)
+=============================== ============================================================
+
+Mutant 13 opens the slice's clock gate in every cycle, and mutant 14 does
+the same through the gate's test enable. The extra edges come only while
+the gate's enable is low, so no segment runs and no start, abort, record or
+invalidate reaches the slice, no log write is pending and the L0 has no
+miss or fill outstanding. In such a cycle every flop behind the gate either
+holds or loads a value that is loaded again before anything reads it: the
+write-back and buffer-write fields, the fetch skid register, the watchdog
+count, the log write address and the L0 miss address. The span counter
+runs on after the last retirement, but it is cleared at the next start and
+reaches ``cycles`` only at a retirement. Only the power changes.
+
+Mutant 106 lets a divide that an abort, a failure or a timeout cut off run
+on for at most 33 clocked cycles. The slice's clock stops with the segment,
+and the next segment on that checker loads its head and tail for 36 cycles
+before its first instruction can reach execute, so the stale divide has
+ended before a new one can start, and the new one loads every divider
+register. This is the top's divider survivor above, drawn in the tile.
+
+The caught survivors needed conditions that no earlier case made. Mutant 98
+shows only when a core reset falls in a checker's head load and ends before
+the load would. The checker then finishes the load, enters replay and
+fetches, which the interface specification, section 7.1, rules out for a
+dropped segment. Mutant 95 shows only where the write pointer of checker 2,
+6, 10 or 14 holds while its bit 7 is set. That happens at an idle link
+cycle or at the tail while 119 to 246, or 375 to 494, body records have
+been written. Mutants 23 and 104 need a jump whose target has changed since
+the buffer learned it, which only new code at the same address gives.
+Mutant 99 changes timing alone, and its check rests on the limit of section
+6.5 on when the buffer drops an entry.
+
 6.5 Limits of the testbench
 ---------------------------
 
@@ -949,6 +1029,15 @@ bank.
 * The full-rate ``PERF`` check takes a 16-entry branch target buffer to
   predict sixteen jumps in consecutive words. The interface specification
   gives the number of entries, not their organization.
+* The falling branch check of ``last_free`` takes the branch target buffer
+  to stop predicting a branch that has fallen through three times in a
+  row. The interface specification gives the cost of a mispredicted branch
+  but not when an entry is dropped, so a buffer that kept predicting such a
+  branch would fail the check without breaking a stated rule.
+* The resets in the head load of ``core_reset`` show a checker that a core
+  reset leaves running only if it fetches within 400 cycles of the reset.
+  One that the reset leaves in replay, with its pipeline emptied, fetches
+  nothing and is not seen.
 * The exact rollback latency of 5 cycles rests on the flops that the design
   specification lists, not on the interface specification, which gives only
   the bound of 6.
