@@ -970,8 +970,9 @@ the gate's enable is low, so no segment runs and no start, abort, record or
 invalidate reaches the slice, no log write is pending and the L0 has no
 miss or fill outstanding. In such a cycle every flop behind the gate either
 holds or loads a value that is loaded again before anything reads it: the
-write-back and buffer-write fields, the fetch skid register, the watchdog
-count, the log write address and the L0 miss address. The span counter
+write-back and buffer-write fields, the multiplier's stages, the fetch skid
+register, the watchdog count, the log write address and the L0 miss
+address. The span counter
 runs on after the last retirement, but it is cleared at the next start and
 reaches ``cycles`` only at a retirement. Only the power changes.
 

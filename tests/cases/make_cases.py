@@ -422,7 +422,7 @@ FALL_MEASURE = 60
 
 # The tail of a 400-record body is written from position 409, which has bits
 # 8 and 7 set. A write pointer bit is only lost where the pointer holds, at a
-# gap or at the tail, so a longer body can pass over bit 7 unseen.
+# gap or at the tail, so a tail written from 256 to 383 passes bit 7 unseen.
 LONG_LOG_SEGMENT = 1600
 
 
