@@ -100,4 +100,11 @@ Survivors                       13, 14, 23, 95,    13, 14, 106
 =============================== ================== ==================
 
 The records are those accepted at the pins, as the run prints them.
-Gate-level simulation and coverage were not run.
+
+The top's function checks were run on the new cases as well (``--only
+lock,design,bench,coverage,mutants -j 2``). Coverage passed (3 of 3 items),
+and the top's mutant check caught 28 of 30 and 18 of 20 with the four
+survivors of the verification plan, section 6.4, as before. The cache's
+default draw (``signoff/shared_icache.toml``, ``--only
+lock,design,bench,mutants -j 2``) caught 29 of 30 and 17 of 20, also with
+the survivors given there. Gate-level simulation was not run.
