@@ -20,31 +20,31 @@ checker_tile,bench_checker_ipc_pct,100
 checker_tile,bench_cycles,7370
 checker_tile,bench_link_rate_pct,100
 checker_tile,bench_rollback_latency_cycles,5
-checker_tile,cell_area_um2,12965.3
-checker_tile,core_area_um2,39959.6
-checker_tile,die_area_um2,40392.7
+checker_tile,cell_area_um2,13021.2
+checker_tile,core_area_um2,39328
+checker_tile,die_area_um2,39757.6
 checker_tile,excepted_endpoints,0
 checker_tile,exceptions,2
-checker_tile,hold_slack_ns,0.006109
+checker_tile,hold_slack_ns,0.008334
 checker_tile,period_ns,0.851
-checker_tile,power_mw,64.0431
-checker_tile,setup_slack_ns,0.03119
+checker_tile,power_mw,64.0088
+checker_tile,setup_slack_ns,0.015792
 checker_tile,synth_cells,77151
-checker_tile,timed_endpoints,66354
-checker_tile,wire_length_um,667922
+checker_tile,timed_endpoints,66352
+checker_tile,wire_length_um,653406
 shared_icache,bench_checker_ipc_pct,100
 shared_icache,bench_cycles,7370
 shared_icache,bench_link_rate_pct,100
 shared_icache,bench_rollback_latency_cycles,5
-shared_icache,cell_area_um2,1161.66
+shared_icache,cell_area_um2,1131.17
 shared_icache,core_area_um2,20775.4
 shared_icache,die_area_um2,21115.6
 shared_icache,excepted_endpoints,0
 shared_icache,exceptions,2
-shared_icache,hold_slack_ns,0.013713
+shared_icache,hold_slack_ns,0.003345
 shared_icache,period_ns,0.851
-shared_icache,power_mw,84.1766
-shared_icache,setup_slack_ns,0.090301
+shared_icache,power_mw,84.1963
+shared_icache,setup_slack_ns,0.088392
 shared_icache,synth_cells,5478
 shared_icache,timed_endpoints,8920
-shared_icache,wire_length_um,230522
+shared_icache,wire_length_um,222582
