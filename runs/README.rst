@@ -79,7 +79,7 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 50   shared_icache   5,478      grt      +54.4     0.0      +6.6      3,781    --     --          closure_layouts
 51   checker_tile    77,150     gds      +7.9      0.0      +8.5      28       0      --          signoff_runs
 52   shared_icache   5,478      gds      +73.3     0.0      +6.2      3,781    0      --          signoff_runs
-53   checker_array   10,901     gds      -0.8      --       +9.8      17       0      --          signoff_runs
+53   checker_array   10,901     gds      +0.5      0.0      +11.2     39       0      --          signoff_runs
 ==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -154,7 +154,8 @@ overflow at every level and redrew the top with the cache in a column
 east of the tile rows (record ``closure_layouts``). Run 51 is the
 narrowed tile with its vectors declared from bit 0 (record
 ``rtl_vectors``), run 52 the cache with every second M5 strap over its
-bands taken out, and run 53 the redrawn top on those two. Runs 51 to 53
+bands taken out, and run 53 the redrawn top on those two, with the wider
+M7 and mesh straps that its IR drop asked for. Runs 51 to 53
 are the layouts of the fourth whole sign-off runs (record
 ``signoff_runs``). From run 43 on, overflow is the global router's
 congestion report total over the adjusted capacity.

@@ -123,6 +123,28 @@ the partitions. Run 49 then left 18 tracks (M2 12, M4 6), on single edges
 at the east end of tile 1's fill ports in the record channel, and setup
 was met after the tree (+0.2 ps, hold +6.6 ps).
 
+IR drop of the compact top
+==========================
+
+The first whole run of the redrawn top failed its IR check on VSS, at the
+cache's centre, which draws 84 mW in a fifth of a tile's area:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed
+           fail drop/VSS: 2.0874 % (at most 2), 14.6 mV at u_icache (519.638, 286.857)
+
+In the old floorplan the cache stood at the west end with the same power
+and dropped 1.53%. Its column now lies at the die's east edge, where the
+grid around it held about 10 mV against 5 to 7 mV over the tiles. A second
+set of M8 and M9 straps beside the first was asked of the grid generator,
+which built only the first set, at the new width of 1.4 um, and the drop
+rose to 2.16%, which showed how much the mesh's width counts. The M7
+straps were then widened from 0.544 to 0.8 um and the mesh straps from 1.6
+to 2 um, the widest those layers allow; M7 carries 6% of its tracks in
+signals and the mesh none. The sign-off power and IR checks on that layout
+(run 53) gave 1.33% on VDD and 1.70% on VSS.
+
 Results
 =======
 
