@@ -397,3 +397,36 @@ would take stand-ins from the other clusters.
 The equivalence and the XOR were not run on the previous top's database
 with the new script. The sign-off command and the testbench were not run
 on revision B, as in section 9.
+
+11. Third trial on the signed-off top
+=====================================
+
+The top's routed database of run 53, with the wider M7 and mesh straps
+that its IR drop asked for, was taken through the same trial with
+``make eco-rtl eco-trial eco-gds eco-xor`` on three threads. The scripts
+found their cuts and spares as in the second trial: 11 spares of the
+three ``ready`` clusters, 2.6 to 4.6 um from the cut pins at
+(49.2, 201.9) um, the spare flop ``spare_held_cause0_sdfhx1_0`` 0.9 um
+from the held cause at (38.1, 127.7) um with 9 gates within 1.6 um, and 3
+gates of ``read_mux0`` within 1.4 um of bit 8's read-data flop at
+(38.0, 107.9) um. The retire unit, the lite registers and the dispatcher's
+ready flop now all lie in the west strip, and no spare was further than
+4.6 um from its cut.
+
+.. code-block:: text
+
+   respin: 65 nets to route again
+   respin: 0 router violations
+   respin: 189289 cells, each with its master and place of revision A
+   xor: PASS no difference on 19 layers below V1
+
+Every net of the ready change meets setup by 188 ps or more at SS and
+hold by 141 ps or more at FF. The status flop's next state misses setup
+at SS by 54.4 ps, through the decode of the cause flops' D pins
+(``eco_status_cause3_n``, ``eco_status_next``), for the reason that
+section 10.5 gives; its hold (+24.1 ps at FF) and the read path (+354 ps)
+meet. The equivalence was not run again on this database. The status
+bit's setup stays open for the respin: either its flop takes the cause
+from the cause flops' outputs a cycle later, which the patched RTL and
+the specification would then state, or the base leaves that margin at the
+cause flops' D pins.
