@@ -17,15 +17,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # 21.6 um and the mesh every 50 um the drop at the top was 8.1% (limit
 # 2.0%), and with the mesh every 10 um 1.7%. On the compact floorplan the
 # cache's 84 mW in 21,000 um2 then dropped VSS by 2.09% at its centre, and
-# 2.16% with the mesh straps 1.4 um wide, so M7 and the mesh, which carry
-# few signals or none, have wider straps (2 um is the widest the mesh
-# layers allow).
+# 2.16% with the mesh straps 1.4 um wide, so the mesh, which carries no
+# signals, has straps of 2 um, the widest that the layers allow. Wider M7
+# straps (0.8 um) broke the deck's maximum M7 width of 0.64 um (M7.W.2).
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width 0.8   -spacing 0.192 -pitch 5.4  -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 5.4  -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 12.5
 add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 3.0   -pitch 10.0 -offset 12.5
 add_pdn_connect -grid core -layers {M1 M2}
