@@ -286,7 +286,7 @@ of the IR-drop limit is 0.5%.
 -------------
 
 The top adds M6 straps (0.288 um, 2.16 um pitch) over the whole die, which
-join the partitions' M5 pins, M7 straps (0.8 um, 5.4 um pitch), and an
+join the partitions' M5 pins, M7 straps (0.544 um, 5.4 um pitch), and an
 M8 and M9 mesh of 2 um straps (the widest those layers allow) with a pair
 every 10 um. The bumps of each
 rail stand 50 um apart, the two rails staggered by 25 um, and each feeds
@@ -294,8 +294,9 @@ the M9 strap of its rail under it at points 4 um apart across its 16 um
 pad, which a script writes into the top's sign-off configuration from this
 grid. With M7 every 21.6 um and the mesh every 50 um, the drop at the top
 was 8.1%. On the compact floorplan the cache, which draws 84 mW in
-21,000 um2, sets the drop: with 0.544 um M7 and 1.6 um mesh straps VSS
-dropped 2.09% at its centre, and with the wider straps above 1.70%. The top's own rows have M1 and M2 rails and M5 straps, which stop at
+21,000 um2, sets the drop: with 1.6 um mesh straps VSS dropped 2.09% at
+its centre. M7 straps of 0.8 um with the 2 um mesh gave 1.70%, but broke
+the deck's maximum M7 width of 0.64 um. The top's own rows have M1 and M2 rails and M5 straps, which stop at
 the partitions. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and
 the M8 to M9 vias one of 0.114 um, because the default via arrays break
 the deck's V6 spacing and the GDS wires. M8 and M9 have no resistance in

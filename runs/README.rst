@@ -80,6 +80,8 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 51   checker_tile    77,150     gds      +7.9      0.0      +8.5      28       0      --          signoff_runs
 52   shared_icache   5,478      gds      +73.3     0.0      +6.2      3,781    0      --          signoff_runs
 53   checker_array   10,901     gds      +0.5      0.0      +11.2     39       0      --          signoff_runs
+54   checker_array   10,901     gds      -136.1    --       +10.4     82       0      --          signoff_runs
+55   checker_array   10,901     gds      +2.2      0.0      +10.4     36       0      --          signoff_runs
 ==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -159,3 +161,9 @@ M7 and mesh straps that its IR drop asked for. Runs 51 to 53
 are the layouts of the fourth whole sign-off runs (record
 ``signoff_runs``). From run 43 on, overflow is the global router's
 congestion report total over the adjusted capacity.
+
+Run 53's whole sign-off run failed the deck's maximum M7 width on its
+widened M7 straps. Run 54 set them to 0.64 um, the rule's limit, and its
+detailed routing and the repair after it came out 136 ps short with slew
+faults, so run 55 put them back at 0.544 um and kept the 2 um mesh. Run
+55 is the top of the committed scripts.

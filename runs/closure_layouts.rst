@@ -141,9 +141,14 @@ set of M8 and M9 straps beside the first was asked of the grid generator,
 which built only the first set, at the new width of 1.4 um, and the drop
 rose to 2.16%, which showed how much the mesh's width counts. The M7
 straps were then widened from 0.544 to 0.8 um and the mesh straps from 1.6
-to 2 um, the widest those layers allow; M7 carries 6% of its tracks in
+to 2 um, the widest the mesh layers allow; M7 carries 6% of its tracks in
 signals and the mesh none. The sign-off power and IR checks on that layout
-(run 53) gave 1.33% on VDD and 1.70% on VSS.
+(run 53) gave 1.33% on VDD and 1.70% on VSS, but its DRC check found the
+M7 straps over the deck's maximum M7 width of 0.64 um (M7.W.2), which the
+technology LEF does not state. At 0.64 um (run 54) the detailed route and
+the repair after it ended 136 ps short with slew faults, so the M7 straps
+went back to 0.544 um with the 2 um mesh (run 55), whose drop is given in
+the sign-off record.
 
 Results
 =======
