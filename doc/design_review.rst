@@ -211,8 +211,8 @@ The findings and their fixes are listed in the following table.
        inside as on the log link. The AXI4-Lite ports keep 680 ps against
        ``lite_clk``. Before this change the trees were rebuilt of SLVT
        buffers, which halved the hold miss but opened no window.
-     - Top sign-off slack at SS and FF in both modes (runs 26 to 40
-       show the miss before the change)
+     - Top sign-off slack at SS and FF in both modes: met in run 53
+       (runs 26 to 40 show the miss before the change)
    * - T1
      - Moving the lite registers under an east-column cache puts them more
        than 430 um from the retire unit, and the respin must reach them
@@ -223,7 +223,8 @@ The findings and their fixes are listed in the following table.
        timeout bit takes bit 8 of ``ROLLBACK``, whose read-data flop and
        multiplexer already serve other registers, and the respin's ECO
        script is tried on the routed base before base sign-off.
-     - Trial ECO on the routed top (``runs/``, respin trial)
+     - Trial ECO on the routed top (record ``respin_trial``): spares
+       within 4.6 um on run 53, status bit setup still 54 ps short
    * - T2
      - With the cache's north edge on the die's north edge, its west edge
        meets the record channel at the foot of a data column and its tag
@@ -233,7 +234,8 @@ The findings and their fixes are listed in the following table.
        fabric's cache-side registers stand in the channel beside the cache
        and its tile-side registers at the record channel, so the fill path
        is registered at both ends.
-     - Top routed timing on the fill paths (top sign-off slack)
+     - Top routed timing on the fill paths (top sign-off slack, met in
+       run 53)
    * - T3
      - The tile was drawn at 61.0% starting utilization against the
        specification's 62%.
@@ -243,7 +245,8 @@ The findings and their fixes are listed in the following table.
        much took the height from the spine, and global routing then led
        nets between bands through the gaps of the log macro columns. Its
        die area goal is at most 39,800 um2.
-     - Floorplan check and the tile's ``die_area_um2`` sign-off goal
+     - Floorplan check (62.1%) and the tile's ``die_area_um2`` sign-off
+       goal (39,758 um2, run 51)
    * - T4
      - The rewired spare flop keeps its spare's instance name while the
        patched RTL declares a new register, so a check that pairs

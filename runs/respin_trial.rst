@@ -398,7 +398,7 @@ The equivalence and the XOR were not run on the previous top's database
 with the new script. The sign-off command and the testbench were not run
 on revision B, as in section 9.
 
-11. Third trial on the signed-off top
+11. Third trial on the top of run 53
 =====================================
 
 The top's routed database of run 53, with the wider M7 and mesh straps

@@ -3,19 +3,19 @@ checker_array,bench_checker_ipc_pct,100
 checker_array,bench_cycles,7370
 checker_array,bench_link_rate_pct,100
 checker_array,bench_rollback_latency_cycles,5
-checker_array,cell_area_um2,3115.75
-checker_array,core_area_um2,299127
-checker_array,die_area_um2,301526
+checker_array,cell_area_um2,3151.39
+checker_array,core_area_um2,228608
+checker_array,die_area_um2,230708
 checker_array,excepted_endpoints,12
 checker_array,exceptions,6
-checker_array,hold_slack_ns,-0.035155
+checker_array,hold_slack_ns,0.010827
 checker_array,max_delays_ns,0.851
 checker_array,period_ns,0.851
-checker_array,power_mw,350.205
-checker_array,setup_slack_ns,0.011204
-checker_array,synth_cells,10902
+checker_array,power_mw,349.504
+checker_array,setup_slack_ns,0.001744
+checker_array,synth_cells,10899
 checker_array,timed_endpoints,18704
-checker_array,wire_length_um,775670
+checker_array,wire_length_um,588011
 checker_tile,bench_checker_ipc_pct,100
 checker_tile,bench_cycles,7370
 checker_tile,bench_link_rate_pct,100

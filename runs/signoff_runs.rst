@@ -272,3 +272,131 @@ above 0 too: in each entry of each checker, bits 12 to 15 of the netlist's
 tag and bits 30 and 31 of its target have no partner, nor have bits 0 to 3
 of the RTL's tag and bits 0 and 1 of its target (6 bits, 16 entries and 4
 checkers: the 384 on each side).
+
+Fourth runs
+===========
+
+The fourth runs took the layouts of this closure: the tile narrowed to
+62% and with its vectors declared from bit 0 (run 51), the cache with
+every second M5 strap over its bands taken out (run 52), and the top
+redrawn with the cache in a column east of the tile rows, ``lite_phase``
+on the west edge's ``clk`` budget and the wider M7 and mesh straps (run
+53). The tile (``-j 4``) and the cache (``-j 3``) ran side by side with
+``--record``, then the top (``-j 12``). The verdicts are given in the
+following table.
+
+=============== ========== ============================================== ======
+Level           Verdict    Failing or open checks                         Run
+=============== ========== ============================================== ======
+checker_tile    PASS       none                                           51
+shared_icache   PASS       none                                           52
+checker_array   FAIL       drc (M7.W.2, the widened M7 straps); slack     53
+                           (only the L1 pending row, which nothing fails
+                           under any more)
+=============== ========== ============================================== ======
+
+.. code-block:: text
+
+   SIGNOFF PASS checker_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+     faults, record
+   SIGNOFF PASS shared_icache: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+     faults, record
+   SIGNOFF FAIL checker_array (not signed off): 27 passed; failed: drc, slack; not applicable:
+     frozen, antenna, rebuilt, faults, record
+
+The tile's ``rtl`` check passes (6 of 6 items), and the command reports
+that nothing fails under its former pending row, which was removed. Its
+setup slack fell from +31.2 to +15.8 ps at SS, on a path from checker 1's
+write-back register ``wb1_result[17]``, and hold is +8.3 ps. Whether the
+0.8 um taken from each band's logic costs that slack was not examined. Its die is 39,758 um2 (goal at most 39,800). The
+cache's setup is +88.4 ps and its hold +3.3 ps (from +13.7 ps), and its
+own drop rose with the thinner straps over its bands from 0.35% to 0.43%
+on VDD and 0.46% on VSS (limit 0.5%).
+
+The top's run reached every check. Every timing item of its slack check
+passes, in both modes and at every corner: setup +1.7 ps at SS (from
+``log_valid`` to its capture flop), hold +10.8 ps, and the lite phase pin,
+which now takes the west edge's ``clk`` budget of 553 ps, meets both. The
+check fails only on its pending row for finding L1:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row checker_array:slack: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail rule/M7.W.2: 208 of 'Max. horizontal width of M7 : 640nm' at (184.28, 203.51)
+           note: the deck ran on 468 of the die's 2337 windows; --seed draws others
+   PASS  ir           2 of 2 items passed
+           drop/VDD: 1.33 % (at most 2), 9.31 mV at u_icache (519.83, 286.857)
+           drop/VSS: 1.7013 % (at most 2), 11.9 mV at u_icache (519.638, 286.857)
+   PASS  levels       2 of 2 items passed
+   PASS  goals        4 of 4 items passed
+           die_area_um2: 2.3071e+05 (at most 2.4e+05)
+
+The row was removed. The DRC deck found the M7 straps, widened from 0.544
+to 0.8 um for the IR drop, over the rule's maximum width of 0.64 um; the
+technology LEF gives M7 no maximum width, so the grid generator had
+accepted them. The straps were set to 0.64 um and the top laid out again
+(section below). Power is 349.5 mW, the port skew at SS 35.6 ps (limit
+42.55 ps), and the mutants 28 of 30 and 18 of 20. The levels check passes,
+since both partitions' runs pass. The run took 100 minutes on twelve
+cores, beside the project's test command and flat timing.
+
+Flat timing of the four cases (``scripts/flat_timing.py`` on the sign-off
+runs' netlists and parasitics) met setup at SS, +15.8 ps inside the tile
+and +42.6 ps on the ports, and hold at SS (+6.8 ps), and missed hold at FF
+on the link inputs by 2.36 ps (total -43.2 ps):
+
+.. code-block:: text
+
+   Startpoint: log_data[1] (input port clocked by clk)
+   Endpoint: u_dispatcher.capture_data[1]$_DFF_P_
+                                    -2.36   slack (VIOLATED)
+
+   top flop late mean/spread       548/48 (SS)   359/18 (FF)
+   u_tile0 flop late mean/spread   508/26 (SS)   350/23 (FF)
+   port reference clk (ps)         508.40 (SS)   346.80 (FF)
+
+The top's own registers arrive about 40 ps after the tiles' at SS and 12 ps
+at FF. The balance after the tree estimated them 6 ps late, from placed
+wires; with the routed clock wires the partitions' clock pins came out
+about 25 ps earlier and the top's registers later. The port budgets count
+from the array's mean arrival, which the tiles set, so the link's capture
+flops, clocked later, need more delay for hold in the flat view than in
+the top's own run, where they pass. Balancing on the routed clock (a
+buffer ahead of each partition's clock pin in the routing ECO step) is the
+fix, and it was not made in these runs.
+
+Runs 54 and 55
+--------------
+
+With the M7 straps at the rule's 0.64 um (run 54), detailed routing and
+its repair ended 136 ps short with slew faults, and the layout was not
+signed off. With them back at 0.544 um and the 2 um mesh kept (run 55, the
+top of the committed scripts), the sign-off command's power, IR, routing,
+slack and DRC checks were run with ``--only`` and their own output folder;
+the whole run was not repeated.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.009735 ns (at least 0), log_data[45] to
+                u_dispatcher.capture_data[45]$_DFF_P_/D; 35 of 9236 endpoints miss,
+                by 0.1275 ns in all
+   PASS  power        3 of 3 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed   (VDD 1.48 %, VSS 1.91 %)
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 468 of the die's 2337 windows; --seed draws others
+           note: 529883 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Hold passes (+13.2 ps), and the power is 349.0 mW. The setup miss lies
+on the link inputs. Each of them passes an input
+buffer and three hold cells (about 185 ps at SS) before its capture flop,
+whose clock arrives about 75 ps before the reference register that the
+budget counts from (early and late derates included). The layout flow's
+own extraction read +2.2 ps after its repair, so its hold padding left
+sign-off 12 ps short. Run 53, with the same floorplan, met the same paths
+by +1.7 ps. The miss is listed in ``signoff/pending``; limiting the hold
+padding of the link inputs to what sign-off needs, or aiming the flow's
+repair at sign-off's figures, is the next step.
