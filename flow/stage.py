@@ -50,6 +50,7 @@ FIRST_USE = {
     "TIE_OUTPUTS_TCL": "route",
     "ROUTE_ECO_HOLD_MARGIN": "route",
     "ROUTE_ECO_DRC_CALLS": "route",
+    "ROUTE_ECO_ROUNDS": "route",
     "SKIP_REPORT_METRICS": None,
 }
 

@@ -9,10 +9,18 @@
 # gets a tie cell for each constant output in the same step, so that the
 # placement and routing around them stay as they were.
 
+# The port budgets count from the register at the mean clock arrival, which
+# the SDC picks when it is read. It is read after each extraction, since a
+# reference picked on the wires of an earlier step stood 13 ps away from
+# the mean on the routed top and hid a setup miss on its link inputs.
+proc route_eco_extract {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    read_sdc $::env(FUNCTIONAL_SDC)
+    set_propagated_clock [all_clocks]
+}
+
 set ::clock_tree_built 1
-read_sdc $::env(FUNCTIONAL_SDC)
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+route_eco_extract
 
 set eco_setup [worst_slack -max]
 set eco_hold  [worst_slack -min]
@@ -47,15 +55,18 @@ set eco_report $::env(REPORTS_DIR)/5_route_drc.rpt
 
 set eco_ties [expr {[info exists ::env(TIE_OUTPUTS_TCL)] && $::env(TIE_OUTPUTS_TCL) ne ""}]
 set eco_timing [expr {$eco_hold < $::env(ROUTE_ECO_HOLD_MARGIN) || $eco_setup < 0 || $eco_slew > 0 || $eco_load > 0}]
-if {$eco_ties || $eco_timing} {
+
+# A second round takes what the first round's own new wires left.
+set eco_round 0
+while {($eco_ties && $eco_round == 0) || ($eco_timing && $eco_round < $::env(ROUTE_ECO_ROUNDS))} {
+    incr eco_round
     set before [route_eco_pins]
-    set nets_before [llength [[ord::get_db_block] getNets]]
 
     global_route -start_incremental
 
     # A net that lost ports keeps its wires to their pins, so it is routed
     # again too: the pin lists above name the ports.
-    if {$eco_ties} {
+    if {$eco_ties && $eco_round == 1} {
         source $::env(TIE_OUTPUTS_TCL)
     }
 
@@ -88,14 +99,23 @@ if {$eco_ties || $eco_timing} {
         }
         incr touched
     }
-    puts "route_eco: $touched nets to route again"
+    puts "route_eco: round $eco_round, $touched nets to route again"
     global_route -end_incremental
 
     set eco_report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
+    if {$eco_round > 1} {
+        set eco_report $::env(REPORTS_DIR)/5_route_eco_drc_round$eco_round.rpt
+    }
     detailed_route -output_drc $eco_report -or_seed $::env(OR_SEED) -verbose 1
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
-    puts [format "route_eco: repaired  setup %.1f ps  hold %.1f ps  %d slew and %d load violations" \
-        [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    route_eco_extract
+
+    set eco_setup [worst_slack -max]
+    set eco_hold  [worst_slack -min]
+    set eco_slew  [sta::max_slew_violation_count]
+    set eco_load  [sta::max_capacitance_violation_count]
+    puts [format "route_eco: round %d repaired  setup %.1f ps  hold %.1f ps  %d slew and %d load violations" \
+        $eco_round $eco_setup $eco_hold $eco_slew $eco_load]
+    set eco_timing [expr {$eco_hold < 0 || $eco_setup < 0 || $eco_slew > 0 || $eco_load > 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -126,7 +146,7 @@ while {$eco_violations > 0 && $eco_calls < $::env(ROUTE_ECO_DRC_CALLS)} {
     set eco_violations [route_eco_violations $eco_report]
 }
 if {$eco_calls > 0} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+    route_eco_extract
     puts [format "route_eco: after %d more calls  %d violations  setup %.1f ps  hold %.1f ps" \
         $eco_calls $eco_violations [worst_slack -max] [worst_slack -min]]
 }

@@ -76,6 +76,7 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/common/grt_layers.tcl
 export POST_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/common/route_eco.tcl
 export ROUTE_ECO_HOLD_MARGIN  = $(HOLD_SLACK_MARGIN)
 export ROUTE_ECO_DRC_CALLS    = 2
+export ROUTE_ECO_ROUNDS       = 2
 
 
 # ----------------------------------------------------------------------------
