@@ -8,7 +8,6 @@ HANDOFF_OUT     := $(PROJECT_DIR)/$(HANDOFF_DIR)
 HANDOFF_THREADS ?= 2
 HANDOFF_RULES   := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES   := func shift
 
 .PHONY: handoff handoff-revision_a handoff-revision_b
 .PHONY: $(foreach level,$(LEVELS),handoff-revision_a-$(level) handoff-revision_b-$(level))
@@ -70,16 +69,17 @@ define handoff_session
 	mv build/$(2)/$(notdir $(basename $(3))).log $(HANDOFF_DIR)/work/$(1)/$(2)/$(4).log
 endef
 
-# A partition's LEF and Liberty are its own views, from which the top was
-# built and signed off. The top's are written here, one corner a session.
-# Every level gets its SPEF per corner and its SDC per mode.
-# The sessions are expanded when they run, so that they take the thread
-# count of the hand-off targets.
+# A partition's LEF and Liberty are its own views, on which the top was
+# built and timed at sign-off, and the top's are written here, one corner
+# a session. Every level gets its SPEF per corner and its SDC per mode. The
+# sessions are expanded only when they run, so that they take the hand-off
+# thread count. A revision's manifest is removed first, so that none is
+# left over from an earlier run if this one fails.
 # $(call handoff_level,REVISION,LEVEL,WRITE VIEWS)
 define handoff_level
 handoff-$(1)-$(2):
 	$$(call handoff_require,$(call handoff_inputs,$(1),$(2)),$(handoff_hint_$(1)))
-	rm -rf $(HANDOFF_DIR)/$(1)/$(2) $(HANDOFF_DIR)/work/$(1)/$(2)
+	rm -rf $(HANDOFF_DIR)/$(1)/manifest.txt $(HANDOFF_DIR)/$(1)/$(2) $(HANDOFF_DIR)/work/$(1)/$(2)
 	mkdir -p $(HANDOFF_DIR)/$(1)/$(2) $(HANDOFF_DIR)/work/$(1)/$(2) build/$(2)
 	cp -p $(call handoff_gds_$(1),$(2)) $(HANDOFF_DIR)/$(1)/$(2)/$(2).gds
 	cp -p $(call handoff_netlist_$(1),$(2)) $(HANDOFF_DIR)/$(1)/$(2)/$(2).v
@@ -99,7 +99,7 @@ $(eval $(call handoff_level,revision_b,checker_array,1))
 # revision A's files, linked rather than copied.
 define handoff_reused
 handoff-revision_b-$(1): handoff-revision_a-$(1)
-	rm -rf $(HANDOFF_DIR)/revision_b/$(1)
+	rm -rf $(HANDOFF_DIR)/revision_b/manifest.txt $(HANDOFF_DIR)/revision_b/$(1)
 	mkdir -p $(HANDOFF_DIR)/revision_b/$(1)
 	ln $(HANDOFF_DIR)/revision_a/$(1)/* $(HANDOFF_DIR)/revision_b/$(1)/
 endef
