@@ -322,8 +322,8 @@ Each timing view is written in a session of its own, with only its
 corner's libraries loaded, from the functional constraints without their
 driving cells, so that no port arc includes a slow-corner driver. The views
 are of the functional mode. The shift mode is timed from the netlist,
-SPEF and shift SDC. The partitions' views are those from which the top was
-built and signed off.
+SPEF and shift SDC. The partitions' views are those on which the top was
+built and timed at sign-off.
 
 The kit gives one extraction rule file for every corner, so the three SPEF
 files of a level describe the same wires. They were extracted in separate
