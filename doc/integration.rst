@@ -116,9 +116,12 @@ budgets of section 4 count from the registers' arrival, not from the
 
 Every budget is an input or output delay counted from the clock's arrival
 at the block's own registers, not at the ``clk`` pin. The constraints take
-that arrival at the register nearest the mean arrival of all registers of
-the clock, which the hand-off SDC names as the ``-reference_pin`` of every
-delay. In revision A (run 55) this register is
+that arrival at the top-level register nearest the mean arrival of the
+top's own registers of the clock, which the hand-off SDC names as the
+``-reference_pin`` of every delay. The top's registers are balanced to
+the partitions', and flat timing on the fourth sign-off runs (runs 51 to
+53) found them about 40 ps (SS) and 12 ps (FF) later than the tiles'. In
+revision A (run 55) the reference register is
 ``u_dispatcher.rec_data[71]$_DFF_P_`` for ``clk`` and
 ``u_lite_regs.watchdog[3]$_DFFE_PP_`` for ``lite_clk``. Revision B's SDC
 names its own. An input with a budget of 553 ps must therefore arrive at
