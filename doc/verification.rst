@@ -1127,3 +1127,85 @@ The following are not covered by the cases.
 * ``lite_phase_hold`` and the AXI4 latency range need the testbench to read
   ``config.hex``.
 * Segment ID wrap-around at 65,536 segments is not exercised.
+
+10. Revision B
+==============
+
+10.1 Where it lives
+-------------------
+
+Revision B's reference model, testbench and case generator are kept as the
+patch ``eco/revision_b_bench.patch``, which also carries the generated
+revision B case, beside the specification patch
+``eco/revision_b_docs.patch``. ``make eco-sources`` applies both to copies
+in ``build/revision_b``, next to the patched RTL, so revision A's files stay
+as they are. ``make eco-bench-check`` runs the model's unit tests and both
+case checks in that copy, and the sign-off command runs the bench from
+``designs/checker_array_revb.json``.
+
+The model and the generator take ``--revision B``, which sets
+``READY_THRESHOLD`` to 10 and the sender rule of the revision B interface
+specification, section 4.3. Revision B runs eleven of revision A's cases as
+they are, and ``--check --revision B`` confirms that its model writes the
+same files for them. The ``timeout`` case is left out, because its overflow
+phases and its tail at position 511 break the revision B sender rule. The
+sign-off bench allows twelve runs, so the new tests are gathered in one
+case, ``revb_timeout``.
+
+10.2 Entries and checks
+-----------------------
+
+The patch adds the stimulus entries and checks of the following table.
+
+======================= ====================================================================
+Entry or check          Action
+======================= ====================================================================
+``READY_LEVEL`` (0x13)  hold ``log_valid`` low for ``argument`` cycles (at least 16), then
+                        ``log_ready`` must equal bit 0 for 8 cycles; the model predicts the
+                        level only where every closed segment has retired
+``NO_PAUSE`` (0x14)     each of the next ``argument`` ``SEND`` entries, sent with no idle
+                        cycle, must be accepted in the first cycle in which it is offered
+``ROLLBACK`` read with  bit 8 must also agree with the cause of the last rollback in the
+the full mask           expected list (1 after cause 13, 0 after any other)
+``ROLLBACK`` in a core  in ``revb_timeout`` the testbench reads ``ROLLBACK`` from cycle 10 of
+reset                   every core reset; it must read 0 and finish before the release
+======================= ====================================================================
+
+10.3 The ``revb_timeout`` run
+-----------------------------
+
+The phases of ``revb_timeout`` are given in the following table.
+
+=================================== ===========================================================
+Phase                               Checks
+=================================== ===========================================================
+power-on, two segments              ``ROLLBACK`` reads 0 before any rollback
+timeout (``WATCHDOG`` = 16, divide) bit 8 set with cause 13, and kept through two commits
+second timeout                      bit 8 still set
+tail PC failure                     bit 8 cleared, cause 11
+timeout, then a lite reset of 20    bit 8 kept, read in the first lite cycle after the release
+lite cycles while three segments    and again after the segments commit; ``ENABLE`` back at its
+replay                              reset value
+core reset of 40 cycles in a        ``ROLLBACK`` 0 inside the reset, in the first lite cycle
+filling segment                     after it and after two commits
+timeout after the core reset        bit 8 set; ``ROLLBACKS`` 1
+body of 493 records                 the tail ends at position 510 and the segment commits
+11, then 10 free records            ``log_ready`` high at both; the checkpoint at 10 free, sent
+                                    after the level check, has no refused record
+full-rate segment                   493 body records and the checkpoint at 10 free, 502 records
+                                    with no refused cycle
+body record at exactly 10 free      ``log_ready`` high at 10 free, low at 9 and still low 200
+(against the sender rule)           cycles later; a core reset frees the link and two segments
+                                    commit
+=================================== ===========================================================
+
+10.4 Limits
+-----------
+
+* An overflow cannot arise from a revision B link, so bit 8 after an
+  overflow rollback is not checked.
+* ``READY_LEVEL`` judges settled levels only. After a body record that
+  leaves 9 free, the one further record that the interface specification
+  allows is not part of the case.
+* The status bit is read only between events, so the cycle in which a
+  rollback changes it is not checked.
