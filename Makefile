@@ -32,6 +32,7 @@ flow_output  = $(call flow_results,$(1))/$(2)
 
 include tools/equiv/equiv.mk
 include eco/eco.mk
+include eco/sources.mk
 include flow/handoff.mk
 
 .PHONY: all ci check model flat-timing signoff
