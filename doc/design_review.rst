@@ -111,7 +111,8 @@ The findings and their fixes are listed in the following table.
      - serious
      - The revision B sender starts its checkpoint with 10 or more free
        records and sends no body record at exactly 10.
-     - Message model; revision B testbench run at the boundary
+     - Message model; revision B run ``revb_timeout`` (10, 9 and 11 free,
+       a checkpoint sent without pause at exactly 10)
    * - S2
      - A rollback inside a checkpoint, followed by a sender that flushes
        its queue, loses framing for good.
