@@ -75,7 +75,13 @@ source $project/flow/common/grt_layers.tcl
 global_route -start_incremental -allow_congestion
 
 source $project/flow/eco/eco_common.tcl
-respin_summary $out/timing_before.rpt {u_dispatcher.log_ready u_lite_regs.lite_rdata[8]}
+# The status decode loads the cause flops' D nets, so their slack is
+# reported before and after.
+set touched_ends {u_dispatcher.log_ready u_lite_regs.lite_rdata[8]}
+for {set bit 0} {$bit < 4} {incr bit} {
+    lappend touched_ends u_retire_unit.last_cause\[$bit\]
+}
+respin_summary $out/timing_before.rpt $touched_ends
 
 # Both changes by default. One alone gives the partial databases that the
 # equivalence check must find unequal.
@@ -137,7 +143,7 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set names {}
-foreach name {u_dispatcher.log_ready u_retire_unit.last_timeout u_lite_regs.lite_rdata[8]} {
+foreach name [linsert $touched_ends 1 u_retire_unit.last_timeout] {
     if {[dict exists $::eco_registers $name]} {
         lappend names $name
     }

@@ -74,46 +74,28 @@ set status_q    [[eco_pin $status_flop QN] getNet]
 
 # last_timeout <= !rst_n ? 0 : rollback_q ? (cause == 13) : last_timeout
 #
-# The cause arrives late through the checker multiplexer, so it is decoded
-# in two levels, from the complement where an inverter drives the D pin.
-# The last gate selects without a further inverter:
-# D = ~((rollback & ~timeout) | (~rollback & ~(rst_n & last_timeout))).
-proc timeout_complement {net near name} {
-    set driver [eco_driver $net]
-    if {$driver ne {} && [regexp {^INV} [[[$driver getInst] getMaster] getName]]} {
-        foreach iterm [[$driver getInst] getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-                return [$iterm getNet]
-            }
-        }
-    }
-    eco_spare_gate {^INVx} $near [list A $net] $name "status decode"
-}
-
-lassign $cause_inputs cause0 cause1 cause2 cause3
-set cause0_n [timeout_complement $cause0 $cause_near eco_status_cause0_n]
-set cause2_n [timeout_complement $cause2 $cause_near eco_status_cause2_n]
-set cause3_n [timeout_complement $cause3 $cause_near eco_status_cause3_n]
-
-set reset_flop    [eco_register u_core_reset.second_n]
+# The cause D pins are the last nets of the checker multiplexer, and only
+# their true polarity runs near the flops. Bits 3 and 2 arrive last, so
+# they pass two gates and bit 1 three:
+#   select = ~(cause3 & cause2) | ~(cause0 & rollback & ~cause1)
+#   keep   = ~(~rollback & rst_n & last_timeout)
+#   D      = ~(select & keep)
+# With rst_n low the cause D pins are 0, so the bit clears.
 set rollback_flop [eco_register u_retire_unit.rollback_q]
-set out_of_reset  [eco_signal $reset_flop 1 $cause_near]
-if {$out_of_reset eq {}} {
-    set out_of_reset [eco_spare_gate {^INVx} $cause_near [list A [eco_signal $reset_flop 0 $cause_near]] \
-        eco_status_reset "status hold"]
+set reset_flop    [eco_register u_core_reset.second_n]
+set holding       [eco_signal $rollback_flop 0 $cause_near]
+set in_reset      [eco_signal $reset_flop 0 $cause_near]
+if {$holding eq {} || $in_reset eq {}} {
+    error "timeout_status: no complement of rollback_q or of the core reset"
 }
-set rollback [eco_signal $rollback_flop 1 $cause_near]
-set holding  [eco_signal $rollback_flop 0 $cause_near]
-if {$rollback eq {}} {
-    set rollback [eco_spare_gate {^INVx} $cause_near [list A $holding] eco_status_rollback "status select"]
-}
-set status_value [eco_spare_gate {^INVx} $cause_near [list A $status_q] eco_status_value "status copy"]
+lassign $cause_inputs cause0 cause1 cause2 cause3
 
-set high      [eco_spare_gate {^NOR2x} $cause_near [list A $cause3_n B $cause2_n] eco_status_cause_high "status decode"]
-set low       [eco_spare_gate {^NOR2x} $cause_near [list A $cause1 B $cause0_n] eco_status_cause_low "status decode"]
-set other     [eco_spare_gate {^NAND2x} $cause_near [list A $high B $low] eco_status_other "status decode"]
-set dropped   [eco_spare_gate {^NAND2x} $cause_near [list A $out_of_reset B $status_value] eco_status_dropped "status hold"]
-set next      [eco_spare_gate {^AOI22x} $cause_near [list A1 $rollback A2 $other B1 $holding B2 $dropped] eco_status_next "status select"]
+set upper   [eco_spare_gate {^NAND2x} $cause_near [list A $cause2 B $cause3] eco_status_upper_n "status decode"]
+set taking  [eco_spare_gate {^NOR2x} $cause_near [list A $holding B $cause1] eco_status_taking "status decode"]
+set lower   [eco_spare_gate {^NAND2x} $cause_near [list A $cause0 B $taking] eco_status_lower_n "status decode"]
+set held    [eco_spare_gate {^NOR2x} $cause_near [list A $in_reset B $status_q] eco_status_held "status hold"]
+set keep    [eco_spare_gate {^NAND2x} $cause_near [list A $holding B $held] eco_status_keep "status hold"]
+set next    [eco_spare_gate {^OAI21x} $cause_near [list A1 $lower A2 $upper B $keep] eco_status_next "status select"]
 eco_connect [eco_pin $status_flop D] $next
 
 # The flop takes the patched RTL's register name, with the kind suffix
@@ -142,6 +124,7 @@ set data_near  [eco_centre $data_flop]
 set not_ready  [eco_signal [eco_register u_lite_regs.lite_arready] 0 $data_near]
 set not_select [eco_signal [eco_register u_lite_regs.read_select\[5\]] 0 $data_near]
 
+set status_value [eco_spare_gate {^INVx} $data_near [list A $status_q] eco_status_value "read bit 8"]
 set reading     [eco_spare_gate {^NOR2x} $data_near [list A $not_ready B $not_select] eco_status_read "read bit 8"]
 set data_next_n [eco_spare_gate {^AOI21x} $data_near [list A1 $reading A2 $status_value B $data_old] eco_status_data_n "read bit 8"]
 set data_next   [eco_spare_gate {^INVx} $data_near [list A $data_next_n] eco_status_data "read bit 8"]
