@@ -238,6 +238,30 @@ def spare_kind(master_name):
     return "gate"
 
 
+def rewired(netlist, name):
+    """True where a spare no longer waits on its ties: a signal input is
+    driven by something other than a tie cell, or a gate's output drives a
+    load. A flop's scan output may pass hold buffers, so a flop is judged by
+    its data input alone."""
+    design = netlist.design
+    master = design["components"][name]["master"]
+    if TIE.match(master):
+        return False
+    flop = FLOP.match(master) is not None
+    for pin, direction in netlist.masters[master]["pins"].items():
+        net = netlist.net_of.get((name, pin))
+        if direction == "INPUT":
+            if net is None or (flop and pin in ("CLK", "SE", "SI")):
+                continue
+            owner, _ = netlist.driver(net)
+            if owner is None or owner == "PIN" or not TIE.match(design["components"][owner]["master"]):
+                return True
+        elif direction == "OUTPUT" and net is not None and not flop:
+            if netlist.loads(net):
+                return True
+    return False
+
+
 def centre(design, masters, instance, units):
     component = design["components"][instance]
     width, height = masters[component["master"]]["size"]
@@ -278,6 +302,8 @@ def main():
                         help="another LEF, such as a partition's view at the top")
     parser.add_argument("--radius", type=float, default=20.0,
                         help="radius around each respin site, in um (20)")
+    parser.add_argument("--rewired-used", action="store_true",
+                        help="count a spare that an ECO has rewired as logic, not as a spare")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
@@ -305,6 +331,10 @@ def main():
         return 2
     units = design["units"]
     netlist = Netlist(design, masters)
+    in_use = set()
+    if args.rewired_used:
+        in_use = {name for name in design["components"]
+                  if name.startswith("spare_") and rewired(netlist, name)}
 
     # Own standard cells and spares
     excluded = defaultdict(int)
@@ -325,7 +355,7 @@ def main():
         if component["location"] is None:
             unplaced.append(name)
             continue
-        if name.startswith("spare_"):
+        if name.startswith("spare_") and name not in in_use:
             spare_area += area
             spares_by_master[component["master"]] += 1
             spares_by_kind[spare_kind(component["master"])].append(name)
@@ -341,6 +371,8 @@ def main():
           + ", ".join(f"{count} {kind}" for kind, count in sorted(excluded.items())))
     print(f"cell area      {cell_area:10.1f} um2")
     print(f"spare area     {spare_area:10.1f} um2")
+    if args.rewired_used:
+        print(f"rewired        {len(in_use)} spare_ cells drive logic and are counted as cells")
     print(f"spare share    {share:10.2f} %   (at least {MIN_SHARE_PCT})")
     if share < MIN_SHARE_PCT:
         failures.append(f"spare share {share:.2f}% is below {MIN_SHARE_PCT}%")
