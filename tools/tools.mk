@@ -19,22 +19,23 @@ SYNTH_EFFORT   ?= medium
 # Synthesis
 # ----------------------------------------------------------------------------
 
-# $(call synthesize,LEVEL): netlist, register record and reports under
-# build/LEVEL/synth. Partition macros and black boxes come from the level's
-# flow settings.
+# $(call synthesize,LEVEL[,FOLDER,FILES]): netlist, register record and
+# reports under build/LEVEL/synth, or FOLDER. Partition macros and black
+# boxes come from the level's flow settings, and the sources from its
+# design file unless FILES are given (revision B's patched copy, say).
 define synthesize
-	mkdir -p build/$(1)/synth
+	mkdir -p $(or $(2),build/$(1)/synth)
 	SYNTH_TOP=$(1) \
-	SYNTH_OUT=$(PROJECT_DIR)/build/$(1)/synth \
+	SYNTH_OUT=$(abspath $(or $(2),build/$(1)/synth)) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_SDC=constraints/$(1)_func.sdc \
-	SYNTH_FILES="$(call design_files,$(1))" \
+	SYNTH_FILES="$(or $(3),$(call design_files,$(1)))" \
 	SYNTH_MACROS="$(MACROS_$(1))" \
 	SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" \
-	$(SYNTH_EXE) tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 \
-	  || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-046" build/$(1)/synth/synth.log
+	$(SYNTH_EXE) tools/synth.tcl > $(or $(2),build/$(1)/synth)/synth.log 2>&1 \
+	  || { tail -20 $(or $(2),build/$(1)/synth)/synth.log; exit 1; }
+	grep -h "FLOW-040\|FLOW-046" $(or $(2),build/$(1)/synth)/synth.log
 endef
 
 # ----------------------------------------------------------------------------

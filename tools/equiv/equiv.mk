@@ -190,6 +190,58 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call frozen_commands,$(level))))
 
 # ----------------------------------------------------------------------------
+# Revision B
+# ----------------------------------------------------------------------------
+
+# Revision B's routed top against the patched RTL. The reference is written
+# in the patched copy's folder with the top's file list, and the patched
+# RTL's own synthesis stage files serve as hints: with revision A's, the
+# search paired no registers and ended with no answer. EQUIV_REVB_NETLIST may name another
+# netlist, such as revision A's, which must then be found unequal. The
+# revision B paths are set by the ECO's make rules, which are read later,
+# so the rule reads them when it runs.
+EQUIV_REVB_SOURCE   ?= $(PROJECT_DIR)/$(ECO_DIR)
+EQUIV_REVB_NETLIST  ?= $(ECO_OUT)/checker_array_final.v
+EQUIV_REVB_EXPECTED ?= 0
+EQUIV_REVB_WORK     ?= $(EQUIV_WORK)/revision_b
+EQUIV_REVB_HINTS    ?= $(shell readlink -f $(PROJECT_DIR)/$(ECO_DIR))/synth/stages
+
+.PHONY: equiv-revision-b
+
+define revision_b_commands
+equiv-revision-b:
+	@for file in $$(EQUIV_REVB_NETLIST) $$(addprefix $$(EQUIV_REVB_SOURCE)/,$(call design_files,checker_array)); do \
+	  test -f $$$$file || { echo "equiv: missing $$$$file"; exit 1; }; \
+	done
+	@test -d $$(EQUIV_REVB_HINTS) || { echo "equiv: missing $$(EQUIV_REVB_HINTS)"; exit 1; }
+	@echo "equiv: revision B reference from $$(EQUIV_REVB_SOURCE), netlist $$(EQUIV_REVB_NETLIST)"
+	@rm -rf $(EQUIV_REVB_WORK)
+	@mkdir -p $(EQUIV_REVB_WORK)/in
+	@cd $$(EQUIV_REVB_SOURCE) && $(REF_EXE) ref --top checker_array --threads $(EQUIV_THREADS) \
+	  $(addprefix --lib ,$(call equiv_libs,checker_array)) \
+	  $(addprefix --blackbox ,$(BLACKBOXES_checker_array)) \
+	  --remove-port scan_out \
+	  --findings $(EQUIV_REVB_WORK)/in/findings.txt \
+	  -o $(EQUIV_REVB_WORK)/in/ref.v \
+	  $(call design_files,checker_array) > $(EQUIV_REVB_WORK)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_REVB_WORK)/ref.log; exit 1; }
+	@$(PYTHON) tools/equiv/remove_ports.py --top checker_array --port scan_out \
+	  $$(EQUIV_REVB_NETLIST) $(EQUIV_REVB_WORK)/in/netlist.v
+	@$(PYTHON) tools/equiv/write_job.py --top checker_array \
+	  --golden in/ref.v --boxes in/ref.v.boxes --netlist in/netlist.v \
+	  $(addprefix --lib ,$(call equiv_libs,checker_array)) \
+	  --clock clk --constant scan_en=0 \
+	  $(addprefix --ignore-cell ,$(EQUIV_IGNORED)) \
+	  --golden-x $(EQUIV_GOLDEN_X_checker_array) \
+	  --hints $$(EQUIV_REVB_HINTS) \
+	  --budget $(EQUIV_BUDGET_checker_array) --threads $(EQUIV_THREADS) \
+	  $(EQUIV_REVB_WORK)/job.yaml
+	$(call equiv_run,$(EQUIV_REVB_WORK),$(EQUIV_REVB_EXPECTED))
+endef
+
+$(eval $(call revision_b_commands))
+
+# ----------------------------------------------------------------------------
 # Four-state reset check
 # ----------------------------------------------------------------------------
 
