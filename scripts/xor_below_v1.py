@@ -273,6 +273,10 @@ def main():
     except ReadError as error:
         print("xor: FAIL %s" % error)
         return 2
+    same_file = os.path.realpath(args.gds_a) == os.path.realpath(args.gds_b)
+    if same_file:
+        print("xor: both names lead to one file, %s, so the comparison can find no difference"
+              % os.path.realpath(args.gds_a))
     if abs(side_a.layout.dbu - side_b.layout.dbu) > 1e-12:
         print("xor: FAIL database units differ (%g, %g)" % (side_a.layout.dbu, side_b.layout.dbu))
         return 2
@@ -314,6 +318,7 @@ def main():
             "xor_shapes": shapes,
             "xor_area_um2": round(area * side_a.layout.dbu ** 2, 6),
             "text_differences": texts,
+            "same_file": int(same_file),
         })
 
     print("%-16s %-8s %8s %11s %14s %6s" % ("layer", "gds", "windows", "xor shapes", "xor area um2", "texts"))
@@ -330,7 +335,8 @@ def main():
     if failed:
         print("xor: FAIL %d of %d layers below V1 differ" % (len(failed), len(rows)))
         return 1
-    print("xor: PASS no difference on %d layers below V1" % len(rows))
+    print("xor: PASS no difference on %d layers below V1%s"
+          % (len(rows), " (one file compared with itself)" if same_file else ""))
     return 0
 
 
