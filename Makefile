@@ -202,8 +202,10 @@ $(foreach level,$(PARTITIONS),$(eval $(call view_commands,$(level))))
 # ----------------------------------------------------------------------------
 
 # Every level is rebuilt to GDS and views, the sign-off command runs whole
-# on each level, the partitions side by side and the top after both, and
-# the project's own checks follow. The partitions' runs take about 60 and
+# on each level, the partitions side by side and the top after both.
+# Revision B's ECO is then made on the new top, proved and signed off, and
+# the project's own checks follow, the XOR and spare shares of both
+# revisions among them. The partitions' runs take about 60 and
 # 20 minutes, the top's about 90. Each step runs even where an earlier one
 # failed, so that every step reports, and the target fails at the end if a
 # step failed or a level is not SIGNOFF PASS (OPEN exits 0 but is not
@@ -215,9 +217,14 @@ SIGNOFF_SUMMARY := $(SIGNOFF_OUT)/summary.txt
 SIGNOFF_JOBS_checker_tile  := 4
 SIGNOFF_JOBS_shared_icache := 3
 SIGNOFF_JOBS_checker_array := 12
+SIGNOFF_JOBS_checker_array_revb := 12
 
+# Revision B is made from the top that the run has just signed off, proved
+# and signed off whole, and then compared level by level below V1.
+SIGNOFF_ECO    := eco-synth eco-layout eco-equiv
 SIGNOFF_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck flat-timing \
-                  $(addprefix spare-share-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) figures
+                  $(addprefix spare-share-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) figures \
+                  $(addprefix eco-xor-,$(LEVELS)) $(addprefix eco-spares-,$(LEVELS))
 
 # Step commands
 SIGNOFF_COMMAND_build       = $(MAKE) --no-print-directory -j3 gds views
@@ -235,8 +242,15 @@ $(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_spare-share-$(level) = \
   $(PYTHON) scripts/spare_share.py $(addprefix --lef ,$(VIEW_LEFS_$(level))) build/$(level)/$(level)_final.def))
 $(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_floorplan-$(level) = \
   $(PYTHON) scripts/check_floorplan.py $(level) build/$(level)/$(level)_placed.def))
+$(foreach step,$(SIGNOFF_ECO) $(addprefix eco-xor-,$(LEVELS)),$(eval SIGNOFF_COMMAND_$(step) = \
+  $(MAKE) --no-print-directory $(step)))
+$(foreach level,$(LEVELS),$(eval SIGNOFF_COMMAND_eco-spares-$(level) = \
+  $(MAKE) --no-print-directory -k eco-spares-$(level)-a eco-spares-$(level)-b))
+SIGNOFF_COMMAND_signoff-checker_array_revb = signoff run signoff/checker_array_revb.toml --record \
+  -j $(SIGNOFF_JOBS_checker_array_revb) --out $(SIGNOFF_OUT)/checker_array_revb
 
-SIGNOFF_STEPS  := $(addprefix signoff-step-,build $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_CHECKS))
+SIGNOFF_STEPS  := $(addprefix signoff-step-,build $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_ECO) \
+                  signoff-checker_array_revb $(SIGNOFF_CHECKS))
 
 .PHONY: $(SIGNOFF_STEPS)
 
@@ -248,6 +262,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-step-build; \
 	$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-signoff-,$(PARTITIONS)); \
 	$(MAKE) --no-print-directory signoff-step-signoff-checker_array; \
+	for step in $(SIGNOFF_ECO) signoff-checker_array_revb; do \
+	  $(MAKE) --no-print-directory signoff-step-$$step; \
+	done; \
 	$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-,$(SIGNOFF_CHECKS)); \
 	seconds=$$(( $$(date +%s) - start )); \
 	failed=$$(grep -c "^FAIL" $(SIGNOFF_SUMMARY)); \

@@ -37,7 +37,7 @@ eco_require = @for file in $(1); do test -f $$file || { echo "eco: missing $$fil
 # Revision B from revision A's routed top: sources, layout, proof, XOR and
 # spare shares, in that order.
 eco:
-	$(MAKE) --no-print-directory eco-rtl
+	$(MAKE) --no-print-directory eco-synth
 	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory eco-equiv
 	$(MAKE) --no-print-directory eco-xor
@@ -103,7 +103,8 @@ eco-gds:
 # Equivalence with the patched RTL
 # ----------------------------------------------------------------------------
 
-# Exits non-zero unless the proof holds; no answer fails too.
+# Exits non-zero unless the proof holds; no answer fails too. The patched
+# synthesis (eco-synth) must have run, since its stage files guide the proof.
 eco-equiv:
 	$(MAKE) --no-print-directory equiv-revision-b
 
