@@ -80,7 +80,9 @@ set status_q    [[eco_pin $status_flop QN] getNet]
 #   select = ~(cause3 & cause2) | ~(cause0 & rollback & ~cause1)
 #   keep   = ~(~rollback & rst_n & last_timeout)
 #   D      = ~(select & keep)
-# With rst_n low the cause D pins are 0, so the bit clears.
+# With rst_n low the cause D pins are 0, so the bit clears. Bit 3 takes
+# the NAND2's B pin and the NAND2 the OAI21's A2 pin, which was 3 ps
+# faster than the other order.
 set rollback_flop [eco_register u_retire_unit.rollback_q]
 set reset_flop    [eco_register u_core_reset.second_n]
 set holding       [eco_signal $rollback_flop 0 $cause_near]
