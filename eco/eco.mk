@@ -136,6 +136,7 @@ eco-spares: $(foreach level,$(LEVELS),eco-spares-$(level)-a eco-spares-$(level)-
 
 $(foreach level,$(LEVELS),$(foreach revision,a b,$(eval eco-spares-$(level)-$(revision): ; \
   @mkdir -p $(ECO_SPARES_DIR) && \
+  $(if $(filter $(level)-b,$(addsuffix -$(revision),$(PARTITIONS))),echo "eco: revision B leaves $(level) unchanged and counts revision A's DEF" && ) \
   $(PYTHON) scripts/spare_share.py --rewired-used $(addprefix --lef ,$(VIEW_LEFS_$(level))) \
     $(ECO_DEF_$(call uc,$(revision))_$(level)) > $(ECO_SPARES_DIR)/$(level)_$(revision).txt; \
   status=$$$$?; cat $(ECO_SPARES_DIR)/$(level)_$(revision).txt; exit $$$$status)))
