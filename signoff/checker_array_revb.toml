@@ -24,7 +24,7 @@ gds   = "build/revision_b/checker_array/6_final.gds"
 [frozen]
 start  = "build/checker_array/checker_array_final.def"
 keep   = ["placement", "base_layers", "pins", "outline", "clock_tree"]
-except = ["spare_held_cause*_sdfhx1_0", "u_retire_unit.last_timeout*"]
+except = ["spare_*_sdfhx1_*", "u_retire_unit.last_timeout*"]
 reason = "metal-only respin: every layer below V1 is frozen, and the spare flop that becomes the status bit is renamed to its RTL register in place"
 
 # ----------------------------------------------------------------------------
