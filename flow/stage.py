@@ -51,6 +51,8 @@ FIRST_USE = {
     "ROUTE_ECO_HOLD_MARGIN": "route",
     "ROUTE_ECO_DRC_CALLS": "route",
     "ROUTE_ECO_ROUNDS": "route",
+    "ROUTE_ECO_ROUTED_REPAIR": "route",
+    "CLOCK_BALANCE_TCL": "cts",
     "SKIP_REPORT_METRICS": None,
 }
 

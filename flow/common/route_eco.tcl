@@ -118,6 +118,25 @@ while {($eco_ties && $eco_round == 0) || ($eco_timing && $eco_round < $::env(ROU
     set eco_timing [expr {$eco_hold < 0 || $eco_setup < 0 || $eco_slew > 0 || $eco_load > 0}]
 }
 
+# Where the rounds leave a miss or less than 4 ps of setup, a level that
+# sets ROUTE_ECO_ROUTED_REPAIR gets the router's own repair of routed
+# timing, which also routes late long nets again on faster layers and
+# shortens those that go round. On the top, a fill response net of 26 um
+# was routed 274 um long through the record channel, and buffering alone
+# could not make up for it. The 4 ps allow for the difference between the
+# step's extraction and sign-off's.
+set eco_aim 4.0
+if {[info exists ::env(ROUTE_ECO_ROUTED_REPAIR)] && $::env(ROUTE_ECO_ROUTED_REPAIR) && ($eco_timing || $eco_setup < $eco_aim)} {
+    repair_routed_timing -rounds 3 -more_rounds -all_gains -setup_margin $eco_aim -hold_margin $::env(ROUTE_ECO_HOLD_MARGIN) \
+        -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+        -route_args [list -or_seed $::env(OR_SEED)]
+    set eco_report $::env(REPORTS_DIR)/5_route_eco_drc_routed.rpt
+    detailed_route -output_drc $eco_report -or_seed $::env(OR_SEED) -verbose 1
+    route_eco_extract
+    puts [format "route_eco: routed repair  setup %.1f ps  hold %.1f ps  %d slew and %d load violations" \
+        [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
 # ----------------------------------------------------------------------------
 # Last violations
 # ----------------------------------------------------------------------------
