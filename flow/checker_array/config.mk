@@ -33,6 +33,9 @@ export CORE_AREA           = 1.08 1.08 566.676 405.27
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/macros.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/checker_array/pins.tcl
 export PDN_TCL             = $(FLOW_DIR)/checker_array/pdn.tcl
+# Every second M6 strap over the record channel is taken out, since
+# global routing overflowed there on M2 and M4.
+export POST_PDN_TCL        = $(FLOW_DIR)/checker_array/pdn_channel_straps.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
@@ -60,6 +63,11 @@ export CLOCK_BALANCE_TCL = $(FLOW_DIR)/common/clock_balance.tcl
 # a short in its layout-versus-schematic. The routing ECO step gives each
 # constant output a tie cell of its own and routes only those nets.
 export TIE_OUTPUTS_TCL = $(FLOW_DIR)/common/tie_outputs.tcl
+
+# Nets from the fill fabric to the far tiles cross the record channel,
+# where the router can send one round. The routing ECO step ends with the
+# router's own repair of routed timing, which routes such nets again.
+export ROUTE_ECO_ROUTED_REPAIR = 1
 
 # Global routing ends with a few tracks of overflow at the mouths of the
 # channels, which detailed routing clears. The global route is accepted
