@@ -223,10 +223,10 @@ SIGNOFF_JOBS_checker_array_revb := 12
 
 # Revision B is made from the top that the run has just signed off, proved
 # and signed off whole, and then compared level by level below V1.
-SIGNOFF_ECO    := eco-synth eco-layout eco-equiv
+SIGNOFF_ECO    := eco-sources eco-synth eco-layout eco-equiv
 SIGNOFF_CHECKS := $(addprefix scan-shift-,$(LEVELS)) xcheck flat-timing \
-                  $(addprefix spare-share-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) figures \
-                  $(addprefix eco-xor-,$(LEVELS)) $(addprefix eco-spares-,$(LEVELS))
+                  $(addprefix spare-share-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) figures
+SIGNOFF_ECO_CHECKS := $(addprefix eco-xor-,$(LEVELS)) $(addprefix eco-spares-,$(LEVELS))
 
 # Step commands
 SIGNOFF_COMMAND_build       = $(MAKE) --no-print-directory -j3 gds views
@@ -252,9 +252,9 @@ SIGNOFF_COMMAND_signoff-checker_array_revb = signoff run signoff/checker_array_r
   -j $(SIGNOFF_JOBS_checker_array_revb) --out $(SIGNOFF_OUT)/checker_array_revb
 
 SIGNOFF_STEPS  := $(addprefix signoff-step-,build $(addprefix signoff-,$(LEVELS)) $(SIGNOFF_ECO) \
-                  signoff-checker_array_revb $(SIGNOFF_CHECKS))
+                  signoff-checker_array_revb $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS))
 
-.PHONY: $(SIGNOFF_STEPS)
+.PHONY: $(SIGNOFF_STEPS) signoff-lane-revision-b signoff-lane-checks
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
@@ -264,10 +264,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-step-build; \
 	$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-signoff-,$(PARTITIONS)); \
 	$(MAKE) --no-print-directory signoff-step-signoff-checker_array; \
-	for step in $(SIGNOFF_ECO) signoff-checker_array_revb; do \
-	  $(MAKE) --no-print-directory signoff-step-$$step; \
-	done; \
-	$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-,$(SIGNOFF_CHECKS)); \
+	$(MAKE) --no-print-directory -j2 signoff-lane-revision-b signoff-lane-checks; \
 	seconds=$$(( $$(date +%s) - start )); \
 	failed=$$(grep -c "^FAIL" $(SIGNOFF_SUMMARY)); \
 	steps=$$(grep -c "^pass\|^FAIL" $(SIGNOFF_SUMMARY)); \
@@ -275,6 +272,16 @@ signoff:
 	  >> $(SIGNOFF_SUMMARY); \
 	echo; cat $(SIGNOFF_SUMMARY); \
 	test $$failed -eq 0 && test $$steps -eq $(words $(SIGNOFF_STEPS))
+
+# Revision B, from the ECO to its XOR, runs beside revision A's own checks.
+signoff-lane-revision-b:
+	@for step in $(SIGNOFF_ECO) signoff-checker_array_revb; do \
+	  $(MAKE) --no-print-directory signoff-step-$$step; \
+	done
+	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-,$(SIGNOFF_ECO_CHECKS))
+
+signoff-lane-checks:
+	@$(MAKE) --no-print-directory -j2 $(addprefix signoff-step-,$(SIGNOFF_CHECKS))
 
 # A step always ends with exit 0 and leaves its result in the summary. A
 # sign-off run passes only with exit 0 and the verdict SIGNOFF PASS.
