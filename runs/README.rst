@@ -82,6 +82,16 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 53   checker_array   10,901     gds      +0.5      0.0      +11.2     39       0      --          signoff_runs
 54   checker_array   10,901     gds      -136.1    --       +10.4     82       0      --          signoff_runs
 55   checker_array   10,901     gds      +2.2      0.0      +10.4     36       0      --          signoff_runs
+56   checker_array   10,901     route    +12.4     0.0      +12.2     36       0      --          top_closure
+57   checker_tile    77,150     gds      +7.9      0.0      +8.5      28       0      --          top_closure
+57   shared_icache   5,478      gds      +74.1     0.0      +12.5     3,781    0      --          top_closure
+57   checker_array   10,901     route    -0.2      --       +11.9     32       0      --          top_closure
+58   checker_tile    77,150     grt      +14.0     0.0      +6.1      89       --     --          top_closure
+59   shared_icache   5,478      grt      +31.1     0.0      +8.5      5,305    --     --          top_closure
+60   checker_array   10,901     grt      -33.7     -452.0   +6.0      5        --     --          top_closure
+61   checker_array   10,901     grt      -89.7     -3,323.7 +2.7      21       --     --          top_closure
+62   checker_array   10,901     grt      -11.5     -78.7    -0.9      4,118    --     --          top_closure
+63   checker_array   10,901     gds      +4.6      0.0      +11.5     9        0      --          top_closure
 ==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -166,4 +176,13 @@ Run 53's whole sign-off run failed the deck's maximum M7 width on its
 widened M7 straps. Run 54 set them to 0.64 um, the rule's limit, and its
 detailed routing and the repair after it came out 136 ps short with slew
 faults, so run 55 put them back at 0.544 um and kept the 2 um mesh. Run
-55 is the top of the committed scripts.
+55 was the top of the committed scripts until run 63.
+
+Runs 56 to 63 were made in scratch copies with the committed scripts of the
+time (record ``top_closure``). Run 56 routed run 55's top again with the
+routing ECO step's reference fixed. Run 57 rebuilt every level in an empty
+folder with it; its top is given after the routed repair, which took it
+from -46.8 ps. Runs 58 to 60 are the third attempts at each level's
+overflow, and runs 61 and 62 two fixes of the top's fill paths that were
+dropped. Run 63 is the top with the channel straps and the routed repair on
+run 57's partitions.
