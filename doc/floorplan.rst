@@ -297,7 +297,9 @@ was 8.1%. On the compact floorplan the cache, which draws 84 mW in
 21,000 um2, sets the drop: with 1.6 um mesh straps VSS dropped 2.09% at
 its centre. M7 straps of 0.8 um with the 2 um mesh gave 1.70%, but broke
 the deck's maximum M7 width of 0.64 um. The top's own rows have M1 and M2 rails and M5 straps, which stop at
-the partitions. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and
+the partitions. Over the record channel every second M6 strap is taken out
+after the grid is built (five straps), since the channel's east and west
+nets overflowed there on M2 and M4. The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um and
 the M8 to M9 vias one of 0.114 um, because the default via arrays break
 the deck's V6 spacing and the GDS wires. M8 and M9 have no resistance in
 the platform's RC table, so the final report sets them to the extraction
@@ -318,7 +320,10 @@ The global route is accepted with it, and detailed routing must end with
 no violation. Nets between bands that global routing sends through the
 gap between the stacked log macros can come out of detailed routing round
 the columns, hundreds of microns long, so timing is repaired once more on
-the extracted, routed design.
+the extracted, routed design. At the top, nets from the fill fabric to
+tiles 0 and 2 that detailed routing sends round the record channel are
+routed again on faster layers by the router's own repair of routed timing,
+which closes that step.
 
 9. Clock trees
 ==============
