@@ -183,6 +183,11 @@ if {![file exists $drc_file]} {
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
+# The port budgets' reference register is picked when the SDC is read, so
+# the SDC is read again on the extracted wires.
+read_sdc $project/constraints/${level}_func.sdc
+set_propagated_clock [all_clocks]
+
 foreach {check side corner} {setup max slow hold min slow hold min fast} {
     set slack [worst_slack -$side -corner $corner]
     puts [format "%s %s %s worst slack %.2f ps" $level $check $corner $slack]
