@@ -92,6 +92,10 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 61   checker_array   10,901     grt      -89.7     -3,323.7 +2.7      21       --     --          top_closure
 62   checker_array   10,901     grt      -11.5     -78.7    -0.9      4,118    --     --          top_closure
 63   checker_array   10,901     gds      +4.6      0.0      +11.5     9        0      --          top_closure
+64   checker_tile    77,151     gds      +7.9      0.0      +8.5      28       0      24,413      release_1_0
+65   shared_icache   5,478      gds      +74.1     0.0      +12.5     3,781    0      12,618      release_1_0
+66   checker_array   10,899     gds      +4.6      0.0      +11.5     9        0      182,138     release_1_0
+67   checker_array   10,899     eco      +12.6     0.0      +8.2      --       0      182,138     release_1_0
 ==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -186,3 +190,10 @@ from -46.8 ps. Runs 58 to 60 are the third attempts at each level's
 overflow, and runs 61 and 62 two fixes of the top's fill paths that were
 dropped. Run 63 is the top with the channel straps and the routed repair on
 run 57's partitions.
+
+Runs 64 to 67 are the layouts of release 1.0, made by one ``make signoff``
+run from a clean checkout with an empty build folder (record
+``release_1_0``). Runs 64 and 65 are the same layouts as run 57's
+partitions, and run 66 is run 63's top. Run 67 is revision B, made from run
+66 by the ECO stages, whose slack is the ECO script's own figure with the
+routed SDC.
