@@ -22,11 +22,15 @@ main-core stepping. Revision B is a metal-only respin of the top level for
 the next stepping (section 10). Both have the same outline, pins and
 partitions.
 
-**The block is not signed off.** The open items are listed in section 12.
+Both revisions are signed off at every level: one ``make signoff`` run
+from a clean checkout gave SIGNOFF PASS for every level of revision A and
+for revision B's top (release record). The items still open are listed in
+section 12.
 
 The figures below name the layout run that gave them (records under
-``runs/``). Revision A's views come from the tile of run 51, the cache of
-run 52 and the top of run 55, the top of the committed scripts.
+``runs/``). Revision A's views come from the tile of run 64, the cache of
+run 65 and the top of run 66, and revision B's top from run 67, all made by
+one ``make signoff`` run from a clean checkout (release record).
 
 2. Outline and pins
 ===================
@@ -58,7 +62,7 @@ west edge, facing the record channel between the tile rows; the AXI4 read
 port on the north edge over the middle half of the cache; the AXI4-Lite
 port, its reset and the scan pins on the south edge. The east edge has no
 pin. West pins are on M4 and north and south pins on M5. The positions in
-the following table were read from the hand-off LEF of revision A (run 55),
+the following table were read from the hand-off LEF of revision A (run 66),
 and revision B's LEF gives the same. A position is the distance along the
 edge from the die's south-west corner.
 
@@ -119,12 +123,11 @@ at the block's own registers, not at the ``clk`` pin. The constraints take
 that arrival at the top-level register nearest the mean arrival of the
 top's own registers of the clock, which the hand-off SDC names as the
 ``-reference_pin`` of every delay. The top's registers are balanced to
-the partitions', and flat timing on the fourth sign-off runs (runs 51 to
-53) found them about 40 ps (SS) and 12 ps (FF) later than the tiles'. In
-revision A (run 55) the reference register is
-``u_dispatcher.rec_data[71]$_DFF_P_`` for ``clk`` and
-``u_lite_regs.watchdog[3]$_DFFE_PP_`` for ``lite_clk``. Revision B's SDC
-names its own. An input with a budget of 553 ps must therefore arrive at
+the partitions', and flat timing of runs 64 to 66 found their late mean
+arrival at 531 ps (SS) and 356 ps (FF), against 505 to 512 ps and 347 to
+349 ps in the partitions. In both revisions (runs 66 and 67) the reference
+register is ``u_fill_fabric.rsp_data_q[49]$_DFF_P_`` for ``clk`` and
+``u_lite_regs.watchdog[13]$_DFFE_PP_`` for ``lite_clk``. An input with a budget of 553 ps must therefore arrive at
 its pin no later than 553 ps after the clock edge reaches that register,
 and an output with a budget of 400 ps must reach its pin at least 400 ps
 before the next edge there. Every minimum delay is 0 ps, so an input must
@@ -175,10 +178,8 @@ one lite cycle at most, and never stops the lite clock or runs it at full
 rate. After the lite reset the divider only toggles and ``lite_phase`` is
 not read. A core reset does not touch the divider.
 
-In the whole sign-off run of run 53, ``lite_phase`` met setup and hold at
-every corner in both modes. In run 55 the sign-off slack check failed only
-on the link inputs (section 12), so ``lite_phase`` met its budget there
-too.
+In the whole sign-off runs of both revisions (runs 66 and 67),
+``lite_phase`` met setup and hold at every corner in both modes.
 
 6. Resets
 =========
@@ -228,10 +229,10 @@ lengths of the stitched layouts.
 =========== =================== ========== =========
 Chains      Level               Length     Run
 =========== =================== ========== =========
-0 to 7      ``checker_tile``,   8,028 and  51
+0 to 7      ``checker_tile``,   8,028 and  64
             two per tile        8,027
-8 and 9     ``shared_icache``   710 each   52
-10 and 11   ``checker_array``   1,961 each 55
+8 and 9     ``shared_icache``   710 each   65
+10 and 11   ``checker_array``   1,961 each 66
 =========== =================== ========== =========
 
 In the ``shift`` mode ``scan_en`` is high, ``clk`` comes from the tester
@@ -283,15 +284,15 @@ are given in the following table (sign-off IR check).
 =============== ========= ========= ========= ====================
 Level           VDD (%)   VSS (%)   Limit (%) Run
 =============== ========= ========= ========= ====================
-checker_tile    0.29      0.28      0.5       51
-shared_icache   0.43      0.46      0.5       52
-checker_array   1.48      1.91      2.0       55
+checker_tile    0.29      0.28      0.5       64
+shared_icache   0.43      0.46      0.5       65
+checker_array   1.48      1.91      2.0       66
 =============== ========= ========= ========= ====================
 
 The worst drop of the top added to the worst of a partition gives at most
 2.37% (VSS), within the 2.5% limit. The power of the whole block on
-the testbench's workload is 349.0 mW at sign-off (run 55), of which each
-tile counts 64.0 mW (run 51) and the cache 84.2 mW (run 52). Each SRAM is
+the testbench's workload is 349.1 mW at sign-off (run 66), of which each
+tile counts 64.0 mW (run 64) and the cache 84.2 mW (run 65). Each SRAM is
 charged 2.5 mW (256x128) or 1 mW (smaller) on top of the power that its
 Liberty view gives.
 
@@ -349,10 +350,10 @@ layouts, are given in the following table.
 Level           Spare area   Cell area    Share (%)  Flops     Layout
                 (um2)        (um2)
 =============== ============ ============ ========== ========= =================
-checker_tile    265.7        13,021.2     2.04       135       run 51
-shared_icache   23.7         1,131.2      2.10       12        run 52
-checker_array   65.0         3,076.0      2.11       33        run 55
-checker_array   64.8         3,151.4      2.06       32        revision B
+checker_tile    265.7        13,021.3     2.04       135       run 64
+shared_icache   23.7         1,134.3      2.09       12        run 65
+checker_array   65.0         3,118.3      2.08       33        run 66
+checker_array   62.7         3,118.3      2.01       32        run 67 (B)
 =============== ============ ============ ========== ========= =================
 
 Revision B changes only the top, and only on layers from V1 up: no cell is
@@ -366,12 +367,20 @@ added or moved, and spare cells are rewired. It makes two changes:
 
 The link rule of each revision is in the interface specification, section
 4.3. The partitions' files in revision B are revision A's, byte for byte,
-and the manifest marks them so. Revision B's top is the database of the
-respin's trial on run 53's top. That trial rewired 11 spare gates for the
-ready change and one spare flop and 12 gates for the status bit, all
-within 4.6 um of their cuts, routed 65 nets again with no router
-violation, and found no difference below V1 in the XOR with the base
-(respin record, section 11).
+and the manifest marks them so. Revision B's top is made from revision A's
+routed top by the ECO stages of ``make eco`` (in ``make signoff``, run 67).
+The ready change cuts the old compares at gate pins and builds the new ones
+from 11 spare gates beside them. The status bit is a spare scan flop on a
+``clk`` leaf in the record channel, renamed to the patched RTL's register
+``u_retire_unit.last_timeout``, whose next state is decoded from the cause
+where the checker multiplexer makes it, with spare gates beside the flop.
+Revision B counts 23 rewired gates and the flop as used (2.01% left). The
+router re-routed only the touched nets, from V1 up, and ended with no
+violation. The ECO'd netlist was proved equal to the patched RTL, the XOR
+of every layer below V1 against revision A found no difference at any
+level, and revision B's own sign-off run (with its frozen checks of
+placement, base layers, pins, outline and clock tree) gave SIGNOFF PASS.
+The status flop's setup at SS is +27.7 ps in the ECO's own timing.
 
 11. Figures that are estimates
 ==============================
@@ -393,7 +402,7 @@ not depend on them.
 12. Open items
 ==============
 
-The items in the following table are open. The first five are listed in
+The items in the following table are open. Both are listed in
 ``signoff/pending`` with their causes.
 
 .. list-table::
@@ -403,47 +412,13 @@ The items in the following table are open. The first five are listed in
    * - Item
      - Figure
      - Source
-   * - Setup at SS on the link inputs
-     - -9.7 ps on 35 link inputs (TNS -127.5 ps), from hold cells that the
-       flow's repair put in front of each capture flop; run 53, the same
-       floorplan with wider M7 straps, met them by +1.7 ps
-     - sign-off slack check, run 55
-   * - Flat hold at FF on the link inputs
-     - -2.36 ps (TNS -43.2 ps) at the link capture flops, whose clock
-       arrives about 12 ps after the tiles' at FF; setup at SS +15.8 ps and
-       hold at SS +6.8 ps pass
-     - flat timing on the fourth sign-off runs (runs 51 to 53)
-   * - Top's supply pins
-     - the top's supply nets have no terminals in its database; sign-off
-       feeds them at the bump points of section 8.1
-     - ``signoff/pending``
    * - Global routing overflow
-     - tile 28, cache 3,781 and top 36 tracks over the adjusted capacity,
-       which detailed routing clears with no violation
-     - runs 51, 52 and 55
-   * - Shift simulation of the tile's chains
-     - about 40 minutes for the two chains of 8,028 flops, so it runs
-       outside continuous integration; no result of it is recorded
-     - ``make signoff``
-   * - Whole sign-off of the top
-     - the last whole run (run 53) failed only the deck's maximum M7 width
-       and a stale pending row; run 55 took the power, IR, routing, slack
-       and DRC checks alone, and no whole run has been made on it
-     - sign-off runs record, fourth runs
-   * - Revision B's base
-     - revision B's top was made from run 53's top, not from run 55's,
-       which is revision A's (its cell area is run 53's 3,151.4 um2, against
-       3,076.0 um2 in run 55), so the respin must be made again on the final
-       base with ``make eco-rtl eco-trial eco-gds eco-xor`` before the two
-       revisions form a pair
-     - respin record, section 11; section 10
-   * - Revision B's status bit
-     - its flop misses setup at SS by 54.4 ps through the decode of the
-       cause flops' D pins
-     - respin record, section 11
-   * - Revision B's sign-off
-     - revision B has no sign-off configuration, and neither the sign-off
-       command nor the testbench has been run on it; its equivalence with
-       the patched RTL was proved on the second trial's database, not on
-       the third
-     - respin record, sections 9 and 11
+     - tile 28, cache 3,781 and top 9 tracks over the adjusted capacity,
+       which detailed routing clears with no violation, after three
+       attempts at each level's cause
+     - runs 64 to 66; record ``top_closure``
+   * - Top's supply pins
+     - the top's supply nets have no terminals in its database, so the
+       router's grid check finds none; sign-off feeds them at the bump
+       points of section 8.1
+     - ``signoff/pending``
