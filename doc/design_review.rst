@@ -224,8 +224,9 @@ The findings and their fixes are listed in the following table.
        timeout bit takes bit 8 of ``ROLLBACK``, whose read-data flop and
        multiplexer already serve other registers, and the respin's ECO
        script is tried on the routed base before base sign-off.
-     - Trial ECO on the routed top (record ``respin_trial``): spares
-       within 4.6 um on run 53, status bit setup still 54 ps short
+     - Trial ECO on the routed top (record ``respin_trial``), then the
+       ECO of release 1.0 (run 67): status bit setup +27.7 ps at SS with
+       spares in the record channel, revision B SIGNOFF PASS
    * - T2
      - With the cache's north edge on the die's north edge, its west edge
        meets the record channel at the foot of a data column and its tag
@@ -236,7 +237,7 @@ The findings and their fixes are listed in the following table.
        and its tile-side registers at the record channel, so the fill path
        is registered at both ends.
      - Top routed timing on the fill paths (top sign-off slack, met in
-       run 53)
+       runs 53 and 66)
    * - T3
      - The tile was drawn at 61.0% starting utilization against the
        specification's 62%.
@@ -247,7 +248,7 @@ The findings and their fixes are listed in the following table.
        nets between bands through the gaps of the log macro columns. Its
        die area goal is at most 39,800 um2.
      - Floorplan check (62.1%) and the tile's ``die_area_um2`` sign-off
-       goal (39,758 um2, run 51)
+       goal (39,758 um2, runs 51 and 64)
    * - T4
      - The rewired spare flop keeps its spare's instance name while the
        patched RTL declares a new register, so a check that pairs
@@ -255,4 +256,5 @@ The findings and their fixes are listed in the following table.
      - moderate
      - The ECO renames the rewired flop to the patched RTL's register
        name, which changes no layer.
-     - Revision B's ``rtl`` and equivalence checks (trial ECO first)
+     - Revision B's ``rtl``, ``equiv`` and ``frozen`` checks, run 67
+       (trial ECO first)
