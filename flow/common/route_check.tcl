@@ -164,14 +164,27 @@ if {![design_is_routed]} {
     lappend failures "routing: unrouted nets remain"
 }
 
-# The router's own report lists each violation with its bounding box.
-set drc_file $reports/5_route_drc.rpt
+# The routing step's hook keeps the report of the last detailed route,
+# which routed the database checked here, under one name. Each violation
+# is a type line followed by its bounding box, and a report whose two
+# counts differ is not read as it was written. ROUTE_DRC_REPORT names
+# another report, for the bad inputs in tests/cases/route_check.
+set drc_file $reports/5_route_final_drc.rpt
+if {[info exists ::env(ROUTE_DRC_REPORT)]} {
+    set drc_file $::env(ROUTE_DRC_REPORT)
+}
 if {![file exists $drc_file]} {
-    lappend failures "routing: no router report $drc_file"
+    lappend failures "routing: no report of the last detailed route ($drc_file)"
 } else {
-    set drc_count [regexp -all -line {^\s*bbox} [exec cat $drc_file]]
-    if {$drc_count} {
-        lappend failures "routing: $drc_count router DRC violations"
+    set drc_text  [exec cat $drc_file]
+    set drc_types [regexp -all -line {^\s*violation type:} $drc_text]
+    set drc_boxes [regexp -all -line {^\s*bbox} $drc_text]
+    if {$drc_types != $drc_boxes} {
+        lappend failures "routing: [file tail $drc_file] not read, $drc_types violation types and $drc_boxes boxes"
+    } elseif {$drc_types} {
+        lappend failures "routing: $drc_types router DRC violations in [file tail $drc_file]"
+    } else {
+        puts "route_check: 0 router DRC violations in [file tail $drc_file]"
     }
 }
 

@@ -19,6 +19,11 @@ proc route_eco_extract {} {
     set_propagated_clock [all_clocks]
 }
 
+# The route check reads the last detailed route's violations under one
+# name, so a report left from an earlier run must not stand in for them.
+set eco_final_report $::env(REPORTS_DIR)/5_route_final_drc.rpt
+file delete -force $eco_final_report
+
 set ::clock_tree_built 1
 route_eco_extract
 
@@ -144,7 +149,7 @@ if {[info exists ::env(ROUTE_ECO_ROUTED_REPAIR)] && $::env(ROUTE_ECO_ROUTED_REPA
 # A detailed route that stops with violations goes on from its own wires
 # when it is called again, and may then clear them. The routed database is
 # held to none, so up to ROUTE_ECO_DRC_CALLS more calls are made while the
-# last report lists any; what is left is for the route check to fail on.
+# last report lists any.
 proc route_eco_violations {report} {
     if {![file exists $report]} {
         error "route_eco: no violation report $report"
@@ -169,3 +174,8 @@ if {$eco_calls > 0} {
     puts [format "route_eco: after %d more calls  %d violations  setup %.1f ps  hold %.1f ps" \
         $eco_calls $eco_violations [worst_slack -max] [worst_slack -min]]
 }
+
+# The last call's report is the routed database's, which the route check
+# counts.
+file copy -force $eco_report $eco_final_report
+puts "route_eco: $eco_violations router violations in [file tail $eco_report], kept as [file tail $eco_final_report]"
