@@ -2,7 +2,10 @@
 # checker_array_revb.toml : sign-off of the top level, revision B
 # ============================================================================
 
-include = ["signoff/checker_array.limits.toml", "signoff/checker_array.power.toml"]
+# The frozen table's exceptions are the spares that the ECO renamed, as
+# its layout step records them (make eco-layout).
+include = ["signoff/checker_array.limits.toml", "signoff/checker_array.power.toml",
+           "build/revision_b/checker_array/frozen_except.toml"]
 design  = "designs/checker_array_revb.json"
 
 # The equivalence check compares the ECO's netlist with the patched RTL's
@@ -24,7 +27,6 @@ gds   = "build/revision_b/checker_array/6_final.gds"
 [frozen]
 start  = "build/checker_array/checker_array_final.def"
 keep   = ["placement", "base_layers", "pins", "outline", "clock_tree"]
-except = ["spare_*_sdfhx1_*", "u_retire_unit.last_timeout*"]
 reason = "metal-only respin: every layer below V1 is frozen, and the spare flop that becomes the status bit is renamed to its RTL register in place"
 
 # ----------------------------------------------------------------------------

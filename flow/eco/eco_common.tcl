@@ -7,6 +7,7 @@ set ::eco_dbu   [$::eco_block getDbUnitsPerMicron]
 set ::eco_used  {}
 set ::eco_nets  {}
 set ::eco_log   {}
+set ::eco_renamed {}
 
 # ----------------------------------------------------------------------------
 # Registers by RTL name

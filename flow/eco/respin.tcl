@@ -98,6 +98,16 @@ foreach line $::eco_log {
     puts "respin:   $line"
 }
 
+# The sign-off's frozen table allows exactly the renamed spares, under
+# both names, and takes them from this file.
+set handle [open $out/frozen_except.toml w]
+puts $handle "# frozen_except.toml : written by flow/eco/respin.tcl"
+puts $handle "\[frozen\]"
+set quoted [lmap name $::eco_renamed {format {"%s"} [string map {\\ {} \" {}} $name]}]
+puts $handle "except = \[[join $quoted {, }]\]"
+close $handle
+puts "respin: renamed [join $::eco_renamed { -> }]"
+
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------

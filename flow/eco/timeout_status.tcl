@@ -234,6 +234,7 @@ if {[$::eco_block findInst $status_name] ne "NULL"} {
     error "timeout_status: $status_name exists already"
 }
 puts "timeout_status: [$status_flop getName] becomes $status_name"
+lappend ::eco_renamed [$status_flop getName] $status_name
 $status_flop rename $status_name
 dict set ::eco_registers u_retire_unit.last_timeout $status_flop
 $status_q rename eco_status_last_timeout_n
