@@ -110,7 +110,7 @@ variation (early 0.95, late 1.05) on cells and wires.
 
 The top's clock tree starts at the ``clk`` pin and is balanced against the
 partitions' internal insertion delay. The figures script gives these
-insertion delays and skews at SS: top 507.8 ps and 49.7 ps, tile 291.0 ps
+insertion delays and skews at SS: top 494.5 ps and 34.7 ps, tile 291.0 ps
 and 24.8 ps, cache 193.0 ps and 25.7 ps (README, targets table). The port
 budgets of section 4 count from the registers' arrival, not from the
 ``clk`` pin.
