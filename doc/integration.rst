@@ -186,10 +186,13 @@ In the whole sign-off runs of both revisions (runs 66 and 67),
 
 Each reset is active low, asynchronous at its pin and synchronized by two
 flops in its own domain on assertion and on release. The clocks must run
-during reset. The port handshake flops (``log_ready`` and the AXI4 and
-AXI4-Lite ready and valid outputs) enter reset one cycle before the logic
-behind them and leave it one cycle after, so no port accepts a transfer
-while the logic behind it is in reset.
+during reset. ``rst_n`` must be held low for at least 4 ``clk`` cycles and
+``lite_rst_n`` for at least 4 ``lite_clk`` cycles (8 ``clk`` cycles), so
+that the handshake outputs of each reset's ports are low before its pin is
+released. Shorter pulses are not allowed. The port handshake flops
+(``log_ready`` and the AXI4 and AXI4-Lite ready and valid outputs) enter
+reset one cycle before the logic behind them and leave it one cycle after,
+so no port accepts a transfer while the logic behind it is in reset.
 
 The effect of each reset alone is given in the following table (interface
 specification, section 7).
@@ -212,7 +215,8 @@ Reset           Resets                                           Left running
 The testbench checks that ``log_ready``, ``axi_arvalid`` and ``axi_rready``
 are low from the 5th ``clk`` edge of a core reset until the 3rd edge after
 its release, that ``axi_rready`` is high from the 8th edge after release,
-and that the AXI4-Lite handshake outputs stay closed during a lite reset.
+and that the AXI4-Lite handshake outputs are low from the 5th ``lite_clk``
+edge of a lite reset until the 3rd ``lite_clk`` edge after its release.
 Its runs ``core_reset`` and ``lite_reset`` apply each reset alone in
 mid-traffic, with an access in the first cycle after each reset ends. At
 power-on the testbench holds both resets for 40 cycles, and the shortest

@@ -391,8 +391,11 @@ A core reset does not touch it.
 Each reset is synchronized in its own domain, on assertion and on release,
 by two flops. The handshake flops of a port (``log_ready``, the AXI4 and
 AXI4-Lite ready and valid outputs) enter reset one cycle before the logic
-behind them and leave it one cycle after. No port accepts a transfer while
-the logic behind it is in reset.
+behind them and leave it one cycle after. ``rst_n`` must be held low for at
+least 4 ``clk`` cycles and ``lite_rst_n`` for at least 4 ``lite_clk`` cycles
+(8 ``clk`` cycles), so that the handshake outputs of each reset's ports are
+low before its pin is released. Shorter pulses are not allowed. No port
+accepts a transfer while the logic behind it is in reset.
 
 7.1 Core reset alone
 --------------------

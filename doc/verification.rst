@@ -1002,9 +1002,10 @@ Mutant 99 changes timing alone, and its check rests on the limit of section
   timing only, with both responses held and a second address refused on
   each channel. A lite reset that meets a handshake in its entry edges, or
   a write to ``INVALIDATE``, is not applied.
-* No reset is shorter than 6 core cycles. The port monitor counts its
-  windows from the pin, which fits such resets only, so a reset pulse of
-  one cycle would fail it on a correct design and is not applied.
+* No reset is shorter than 6 core cycles, so the least core reset of the
+  interface specification, section 7 (4 cycles), is not applied. The
+  second lite reset of ``lite_reset`` lasts 3 lite cycles, one fewer than
+  that section allows.
 * The ``COMMITS`` window (two cycles) and the ``axi_rready`` start bound (8
   edges) are the testbench's own tolerances.
 * Unknown values are caught only by the four-state simulator.
