@@ -315,8 +315,10 @@ Code Cause           Condition
 An illegal instruction (12) is reported ahead of every other check of the
 same instruction, and underflow (8) ahead of the record checks. Causes 1 to
 3 are checked in that order for one load, and 4 to 7 for one store in the
-order 7, 6, 4, 5. A zero-instruction segment is valid, fetches
-nothing and only compares its tail.
+order 7, 6, 4, 5. After the last instruction the checker looks for leftover
+records, then compares the registers, then the PC, and reports the first
+that fails. A zero-instruction segment is valid, fetches nothing and only
+compares its tail.
 
 The L0 cache and the branch target buffer keep their contents from one
 segment to the next. Only a core reset and an invalidate write clear the
@@ -338,11 +340,13 @@ A segment carries a fixed overhead besides its instructions: the checker
 reads the head and the tail's header before the first fetch and compares the
 tail after the last instruction. For a zero-instruction segment the tail's
 PC is compared in the 56th cycle after the checker's start (start in cycle
-0, comparison in cycle 55), whatever the data.
+0, comparison in cycle 55), whatever the data. Of the end checks, only this
+compare is given a fixed cycle.
 
-The watchdog counts only while a segment is replayed, and a ``WATCHDOG``
-value of 0 acts as 1. ``PERF`` counts only instructions that passed their
-checks.
+The watchdog counts from the end of the head load to the last retirement
+and is reloaded with the current ``WATCHDOG`` value at every retirement. A
+``WATCHDOG`` value of 0 acts as 1. ``PERF`` counts only instructions that
+passed their checks.
 
 6. Retire and rollback
 ======================
@@ -372,6 +376,9 @@ last tail record accepted           0
 tail PC mismatch detected           60 (``DETECT_TAIL_PC``)
 ``retire_rollback`` high            at most 66
 =================================== ===========
+
+Cycle 0 is the cycle in which ``log_valid`` and ``log_ready`` are both high
+for the last tail record.
 
 7. Clocks and resets
 ====================
@@ -431,15 +438,17 @@ Offset  Name               Type  Reset        Fields
 0x004   ``CONFIG``         RO    see fields   7:0 number of checkers, 15:8 checkers per tile
 0x008   ``ENABLE``         RW    0x0000_FFFF  15:0 checker enable mask
 0x00C   ``WATCHDOG``       RW    0x0000_0800  15:0 cycles without a retirement before timeout
-0x010   ``INVALIDATE``     WO    --           0 write 1 to invalidate both cache levels
+0x010   ``INVALIDATE``     WO    --           0 write 1 to invalidate both cache levels,
+                                              reads 0
 0x014   ``BUSY``           RO    0            15:0 checkers holding a segment
 0x018   ``ROLLBACK``       RO    0            3:0 cause of the last rollback, 8 timeout
                                               status (revision B), 31:16 its segment ID
 0x01C   ``COMMITS``        RO    0            31:0 segments committed
 0x020   ``ROLLBACKS``      RO    0            31:0 rollbacks
-0x024   ``PERF``           RO    0            15:0 cycles from first to last retirement
-                                              of the last committed segment, 31:16 its
-                                              instruction count (saturating)
+0x024   ``PERF``           RO    0            15:0 cycles from the first to the last
+                                              retirement of the last committed segment,
+                                              both counted, 31:16 its instruction count,
+                                              both fields saturating at 0xFFFF
 ======= ================== ===== ============ ==============================================
 
 A read of an unlisted offset returns 0. ``INVALIDATE`` returns its write
@@ -463,19 +472,36 @@ different checkers, so the writes never meet.
 ``lite_clk`` edge at which the read address is accepted. An update at that
 same edge is not seen by that read, and is seen by the next.
 
+``COMMITS`` and ``PERF`` change at the ``clk`` edge at which
+``retire_commit`` rises at the pins, and ``ROLLBACKS`` and ``ROLLBACK`` at
+the edge at which ``retire_rollback`` rises. A checker's ``BUSY`` bit rises
+at the first ``clk`` edge after the transfer edge of the header that takes
+the checker, and falls at the first edge after the edge at which the commit
+pulse of its segment rises. A rollback clears the bits of the checkers of
+the filling segment and of a closed segment whose tail records are still
+due at the edge at which ``retire_rollback`` rises, and every other bit at
+the first edge after it. A header transferred at the first edge after the
+one at which a checker's bit falls, or later, can take that checker, which
+after a commit is the second edge after ``retire_commit`` rises.
+
 9.3 Configuration writes
 ------------------------
 
-A write to ``ENABLE`` or ``WATCHDOG`` takes effect for allocations and
-segment starts from the second ``clk`` cycle after the write is accepted.
-Disabling a busy checker does not abort its segment. A read accepted at the
-same ``lite_clk`` edge as a write to the same register returns the old
-value.
+A header transferred at the first or second ``clk`` edge after the edge at
+which a write to ``ENABLE`` is accepted is allocated under the old mask, and
+one transferred at the third edge or later under the new mask. A write to
+``WATCHDOG`` takes effect for segment starts from the second ``clk`` cycle
+after the write is accepted, and for a running segment at its first
+retirement after that cycle. Disabling a busy checker does not abort its
+segment. A read accepted at the same ``lite_clk`` edge as a write to the
+same register returns the old value.
 
 ``ENABLE`` must keep at least two checkers enabled. A segment can only close
-when a free enabled checker can take the next one, so with one or no checker
-enabled ``log_ready`` stays low until ``ENABLE`` is written again or the core
-is reset.
+when a free enabled checker can take the next one, so with one checker
+enabled the link stops once that checker holds a segment, and with none it
+takes no record but the register records still due. A core reset does not
+change ``ENABLE``, so the link stops again after it, and only a write to
+``ENABLE`` or a lite reset (section 7.2) restarts it.
 
 9.4 Two checkers missing on one line
 ------------------------------------
@@ -491,6 +517,12 @@ An invalidate write blocks new lookups in the shared cache, lets the fill in
 progress in each bank complete and return its line, clears every shared tag,
 then clears every L0 tag, and only then gives its write response. A request
 that arrives during the sequence waits and is served after it.
+
+A write can be accepted while an earlier sequence still runs, one started
+by a core reset or by a write whose transfer a lite reset dropped. It is
+then answered at the end of that sequence or of a sequence that follows it,
+and a fill waiting at the end of the first sequence may be served before
+the second begins.
 
 9.6 AXI4 errors
 ---------------

@@ -123,7 +123,7 @@
  
  4.5 Throughput
  --------------
-@@ -405,7 +408,9 @@
+@@ -415,7 +418,9 @@
  invalidate write before any fetch is served. The lite clock keeps running,
  and AXI4-Lite transfers in progress complete normally. Registers held in the
  core domain (section 8) read their reset values while the core is in reset
@@ -134,7 +134,7 @@
  
  7.2 AXI4-Lite reset alone
  -------------------------
-@@ -414,7 +419,9 @@
+@@ -424,7 +429,9 @@
  the AXI4-Lite handshake outputs low. A transfer in progress is dropped. The
  core domain keeps running. The checker enable mask and the watchdog limit
  return to their reset values, so checking goes on with every checker
@@ -145,16 +145,16 @@
  
  8. Registers
  ============
-@@ -431,7 +438,7 @@
- 0x010   ``INVALIDATE``     WO    --           0 write 1 to invalidate both cache levels
+@@ -442,7 +449,7 @@
+                                               reads 0
  0x014   ``BUSY``           RO    0            15:0 checkers holding a segment
  0x018   ``ROLLBACK``       RO    0            3:0 cause of the last rollback, 8 timeout
 -                                              status (revision B), 31:16 its segment ID
 +                                              status (section 8.1), 31:16 its segment ID
  0x01C   ``COMMITS``        RO    0            31:0 segments committed
  0x020   ``ROLLBACKS``      RO    0            31:0 rollbacks
- 0x024   ``PERF``           RO    0            15:0 cycles from first to last retirement
-@@ -442,6 +449,24 @@
+ 0x024   ``PERF``           RO    0            15:0 cycles from the first to the last
+@@ -454,6 +461,24 @@
  A read of an unlisted offset returns 0. ``INVALIDATE`` returns its write
  response only after both cache levels are invalid (section 9.5).
  
