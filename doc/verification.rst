@@ -1011,8 +1011,6 @@ Mutant 99 changes timing alone, and its check rests on the limit of section
 * Unknown values are caught only by the four-state simulator.
 * ``checker_ipc_pct`` rests on the design's own ``PERF`` counter, because
   retirement is not visible at the pins.
-* The sender withdraws an unaccepted record when it sees a rollback, which
-  the interface specification neither allows nor forbids.
 * ``lite_wstrb`` is always all ones.
 * The burst counts of the way tests and the burst lines of the way sweeps
   assume that a checker fetches no further than three words past an
