@@ -96,6 +96,10 @@ Run  Level           Cells      Stage    WNS (ps)  TNS (ps) Hold (ps) Overflow D
 65   shared_icache   5,478      gds      +74.1     0.0      +12.5     3,781    0      12,618      release_1_0
 66   checker_array   10,899     gds      +4.6      0.0      +11.5     9        0      182,138     release_1_0
 67   checker_array   10,899     eco      +12.6     0.0      +8.2      --       0      182,138     release_1_0
+68   checker_tile    77,151     gds      +7.9      0.0      +8.5      28       0      24,413      route_check_frozen
+69   shared_icache   5,478      gds      +74.1     0.0      +12.5     3,781    0      12,618      route_check_frozen
+70   checker_array   10,899     gds      +4.6      0.0      +11.5     9        0      182,138     route_check_frozen
+71   checker_array   10,899     eco      +12.6     0.0      +8.2      --       0      182,138     route_check_frozen
 ==== =============== ========== ======== ========= ======== ========= ======== ====== =========== ======================
 
 The stage ``place`` is the flow's detailed placement; ``repair`` adds the
@@ -197,3 +201,10 @@ run from a clean checkout with an empty build folder (record
 partitions, and run 66 is run 63's top. Run 67 is revision B, made from run
 66 by the ECO stages, whose slack is the ECO script's own figure with the
 routed SDC.
+
+Runs 68 to 71 repeat runs 64 to 67 with the route check reading the last
+detailed route's report and revision B's frozen table naming only the
+renamed spare flop (record ``route_check_frozen``). Runs 68 to 70 were
+made by one ``make signoff`` run from a clean checkout with an empty build
+folder, and run 71 by revision B's part of that target, run again in the
+same build.
