@@ -477,10 +477,11 @@ same edge is not seen by that read, and is seen by the next.
 the edge at which ``retire_rollback`` rises. A checker's ``BUSY`` bit rises
 at the first ``clk`` edge after the transfer edge of the header that takes
 the checker, and falls at the first edge after the edge at which the commit
-pulse of its segment rises. A rollback clears the bits of the checkers of
-the filling segment and of a closed segment whose tail records are still
-due at the edge at which ``retire_rollback`` rises, and every other bit at
-the first edge after it. A header transferred at the first edge after the
+pulse of its segment rises. A rollback clears, at the edge at which
+``retire_rollback`` rises, the bits of the filling segment's checker and of
+the checker of a segment whose last tail record is still due or was
+transferred at that edge or the edge before it, and every other bit at the
+first edge after it. A header transferred at the first edge after the
 one at which a checker's bit falls, or later, can take that checker, which
 after a commit is the second edge after ``retire_commit`` rises.
 

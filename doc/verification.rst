@@ -663,10 +663,12 @@ File                       Checks
                            rollback never together, ``retire_segment`` zero while idle
 ``port_monitor.sv``        ``log_ready``, ``axi_arvalid`` and ``axi_rready`` low from the 5th
                            edge of a core reset until the 3rd edge after release,
-                           ``axi_rready`` high from 8 edges after release, lite handshake outputs closed
-                           during a lite reset, lite outputs moving only at lite edges, every
-                           B or R response matching an accepted request with OKAY, no unknown
-                           value on control outputs (four-state simulators only)
+                           ``axi_rready`` high from 8 edges after release, lite handshake outputs
+                           low from the 5th ``lite_clk`` edge of a lite reset until the 3rd
+                           ``lite_clk`` edge after its release, lite outputs moving only at
+                           lite edges, every B or R response matching an accepted request
+                           with OKAY, no unknown value on control outputs (four-state
+                           simulators only)
 ``l2_read_slave.sv``       ``ARLEN`` 3, ``ARSIZE`` 4, INCR, 64-byte alignment, one burst per
                            ID, ``ARVALID`` and its payload held until ``ARREADY``; seeded
                            latency, ``ARREADY`` and ``RVALID`` gaps from ``config.hex``
